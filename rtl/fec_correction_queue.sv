@@ -86,6 +86,8 @@ module fec_correction_queue #(
   end
 
   // The pop is decided late in the cycle, so both counts are formed ahead of it.
+  // ready is registered from the next count (count <= DEPTH - 2), so that it leaves a
+  // flop rather than the count's compare; the gate holds it with the count.
   assign count_pushed = count + (POINTER_WIDTH + 1)'(push_valid[0]) + (POINTER_WIDTH + 1)'(push_valid[1]);
   assign count_popped = count_pushed - (POINTER_WIDTH + 1)'(1);
 
@@ -94,11 +96,14 @@ module fec_correction_queue #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      ready <= 1'b1;
       entry_valid <= '0;
     end else begin
       write_pointer <= write_pointer + POINTER_WIDTH'(push_valid[0]) + POINTER_WIDTH'(push_valid[1]);
       read_pointer <= read_pointer + POINTER_WIDTH'(pop);
       count <= pop ? count_popped : count_pushed;
+      ready <= pop ? (count_popped <= (POINTER_WIDTH + 1)'(DEPTH - 2))
+                   : (count_pushed <= (POINTER_WIDTH + 1)'(DEPTH - 2));
       for (int e = 0; e < DEPTH; e++)
         if (write_first[e] || write_second[e])
           entry_valid[e] <= 1'b1;
@@ -159,8 +164,6 @@ module fec_correction_queue #(
   assign head_first_value = entry_first_value[read_pointer];
   assign head_second_byte = entry_second_byte[read_pointer];
   assign head_second_value = entry_second_value[read_pointer];
-
-  assign ready = (count <= (POINTER_WIDTH + 1)'(DEPTH - 2));
 
   logic [DEPTH-1:0][7:0] entry_slot;
 

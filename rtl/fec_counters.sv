@@ -81,11 +81,18 @@ module fec_counters #(
 
   // LANE ENABLE
 
+  // The synchronized enable is registered once more next to its loads: the
+  // synchronizer's second stage sits in the register strip, far from the input.
+  logic lane_enable_synced;
+
   fec_sync_bit u_enable_sync (
     .clk      (clk),
     .data_in  (fabric_enable),
-    .data_out (lane_enable)
+    .data_out (lane_enable_synced)
   );
+
+  always_ff @(posedge clk)
+    lane_enable <= lane_enable_synced;
 
   // COUNTER CLEAR
 

@@ -12,7 +12,8 @@ module fec_load_queue #(
   output logic                   head_valid,
   output logic [6:0]             head_address,
   output logic [31:0]            head_word,
-  output logic [$clog2(DEPTH):0] count
+  output logic [$clog2(DEPTH):0] count,
+  output logic                   ready
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -29,15 +30,23 @@ module fec_load_queue #(
     .gated_clk (control_clk)
   );
 
+  // ready (count below DEPTH - 1) is registered from the next count, so that the
+  // sweep control reads a flop rather than the count's compare.
+  logic [POINTER_WIDTH:0] count_next;
+
+  assign count_next = count + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(pop);
+
   always_ff @(posedge control_clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      ready <= 1'b1;
     end else begin
       write_pointer <= write_pointer + POINTER_WIDTH'(push);
       read_pointer <= read_pointer + POINTER_WIDTH'(pop);
-      count <= count + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(pop);
+      count <= count_next;
+      ready <= (count_next < (POINTER_WIDTH + 1)'(DEPTH - 1));
     end
   end
 

@@ -55,6 +55,7 @@ module fec_syndrome_store #(
 
   // MACROS
   logic [1:0][2:0] queue_count;
+  logic [1:0]      queue_ready;
 
   for (genvar m = 0; m < 2; m++) begin : macro
     logic        push;
@@ -80,7 +81,8 @@ module fec_syndrome_store #(
       .head_valid   (head_valid),
       .head_address (head_address),
       .head_word    (head_word),
-      .count        (queue_count[m])
+      .count        (queue_count[m]),
+      .ready        (queue_ready[m])
     );
 
     fec_syndrome_ram u_ram (
@@ -97,7 +99,7 @@ module fec_syndrome_store #(
   // QUEUE STATUS
   logic [2:0] deeper_count;
 
-  assign load_ready = (queue_count[0] < 3'd3) & (queue_count[1] < 3'd3);
+  assign load_ready = queue_ready[0] & queue_ready[1];
   assign deeper_count = (queue_count[0] > queue_count[1]) ? queue_count[0] : queue_count[1];
   assign load_occupancy = {5'b0, deeper_count};
 
