@@ -25,8 +25,12 @@ set decoders [lsort -unique $decoders]
 set bank_master [[ord::get_db] findMaster fakeram7_128x64]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
-set channel 20.16
-set block_offset [expr {[llength $decoders] == 1 ? 18.36 : 6.0}]
+# The channel holds two columns of slice fences, the banks' own registers and the hold
+# buffers on their read data. At 20.16 um its middle had too few free sites for the
+# repair buffers (DPL-0036 after global-route repair, runs/10), so it is 25.92 um wide,
+# and the east column moves east by the difference, into the lightly used east strip.
+set channel 25.92
+set block_offset [expr {[llength $decoders] == 1 ? 21.24 : 6.0}]
 set block_middle_x [expr {$die_middle_x + $block_offset}]
 set block_top [expr {$core_bottom + ($core_height - 4 * $bank_height) * 2 / 3 + 4 * $bank_height}]
 set west_x [expr {$block_middle_x - $channel / 2 - $bank_width}]

@@ -1,7 +1,11 @@
 # SCAN CHAINS
 # Run after global placement. The flops that scan_swap.tcl made scan flops are grouped by the
-# port behind their clock, ordered along a Hilbert curve and cut into 15 chains on clk and one
-# on hclk. SDFHx1 has only QN, so every stage inverts, and the chain file records the parity.
+# port behind their clock, then by the clock gate nearest to them, and cut into 15 chains on
+# clk and one on hclk. The gate groups follow each other along a Hilbert curve through their
+# centres, and the flops of a group follow it too. Flops behind one gate share a branch of
+# the clock tree, so a chain crosses from one branch to another only between groups, and the
+# shift paths need few hold buffers. SDFHx1 has only QN, so every stage inverts, and the chain
+# file records the parity.
 
 proc scan_is_buffer {inst} {
     regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]
@@ -46,6 +50,21 @@ proc scan_clock_root {net} {
         }
     }
     return {}
+}
+
+# The clock gate nearest to a flop on its clock's way to the port, or "free" for none.
+proc scan_clock_gate {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        lassign [scan_driver $net] kind object
+        if {$kind ne "pin"} break
+        set inst [$object getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        if {![scan_is_buffer $inst] && ![scan_is_inverter $inst]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return free
 }
 
 # The flop whose output reaches this net through buffers and inverters only.
@@ -186,7 +205,13 @@ dict for {first second} $second_of {
     }
     dict set paired $second_name 1
 }
-set units [dict create clk {} hclk {}]
+# ORFS sources hooks inside a procedure, so the curve's settings are kept in the global namespace.
+set ::scan_curve [list $order $scale [$die xMin] [$die yMin]]
+proc scan_key {x y} {
+    lassign $::scan_curve order scale x0 y0
+    scan_hilbert $order [expr {int(($x - $x0) * $scale)}] [expr {int(($y - $y0) * $scale)}]
+}
+set groups [dict create]
 foreach inst $flops {
     set name [$inst getName]
     if {[dict exists $paired $name] && ![dict exists $second_of $name]} continue
@@ -195,15 +220,47 @@ foreach inst $flops {
         lappend members [dict get $second_of $name]
     }
     lassign [scan_center [$inst getBBox]] x y
-    set key [scan_hilbert $order [expr {int(($x - [$die xMin]) * $scale)}] [expr {int(($y - [$die yMin]) * $scale)}]]
-    dict lappend units [dict get $domain $name] [list $key $members]
+    set group [list [dict get $domain $name] [scan_clock_gate [[$inst findITerm CLK] getNet]]]
+    dict lappend groups $group [list [scan_key $x $y] $members $x $y]
+}
+set units [dict create clk {} hclk {}]
+set group_count [dict create clk 0 hclk 0]
+set group_index 0
+dict for {group entries} $groups {
+    incr group_index
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+        set sum_x [expr {$sum_x + [lindex $entry 2]}]
+        set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set count [llength $entries]
+    # The group's index breaks a tie between two groups with one centre.
+    set group_key [expr {[scan_key [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]] * 10000 + $group_index}]
+    set clock [lindex $group 0]
+    dict incr group_count $clock
+    foreach entry $entries {
+        dict lappend units $clock [list [list $group_key [lindex $entry 0]] [lindex $entry 1]]
+    }
+}
+dict for {clock count} $group_count {
+    puts "scan_stitch: $count gate groups on $clock"
 }
 
 # CHAINS
+# Units sort by their group's key, then by their own.
+proc scan_compare {a b} {
+    lassign [lindex $a 0] group_a key_a
+    lassign [lindex $b 0] group_b key_b
+    if {$group_a != $group_b} {
+        return [expr {$group_a < $group_b ? -1 : 1}]
+    }
+    expr {$key_a < $key_b ? -1 : ($key_a > $key_b ? 1 : 0)}
+}
 set chains {}
 dict for {clock ports} $chain_ports {
     lassign $ports first_chain count
-    set sorted [lsort -integer -index 0 [dict get $units $clock]]
+    set sorted [lsort -command scan_compare [dict get $units $clock]]
     set total 0
     foreach unit $sorted {
         incr total [llength [lindex $unit 1]]
