@@ -107,8 +107,11 @@ module fec_decoder_unit
   always_ff @(posedge pipeline_clk)
     step_stage <= {step_stage[8:1], step_s0};
 
+  // Every user of the purge is clocked by the pipeline clock, which ticks only on an issued
+  // step and in reset, so the mask needs no step issue term. Leaving it out keeps the late
+  // issue away from the store's occupancy count.
   logic [7:0] purge;
-  assign purge = (step_issue && step_first) ? purge_mask : 8'h00;
+  assign purge = step_first ? purge_mask : 8'h00;
 
   // STAGE 0: SYNDROME READ
 
