@@ -67,6 +67,35 @@ report-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_timing \
 		REPORT_STAGE=$(REPORT_STAGE)
 
+# SIGN-OFF
+# The whole flow from an empty work area to GDS, the sign-off run in both modes at both
+# corners, and the own checks on the final database. It runs outside CI and takes about
+# three hours on 8 threads. The checks after the flow all run, even when one fails.
+FINAL_ODB := $(RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-run check-final check-final-scan check-power
+
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory grt
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-power
+
+signoff-run:
+	signoff run signoff/fec_decoder.toml -j $(NUM_CORES)
+
+check-final:
+	python3 scripts/check_floorplan.py --odb $(FINAL_ODB) --config flow/config.mk --final
+
+check-final-scan:
+	tests/scan/run.sh $(FINAL_ODB) $(RESULTS)/scan_chains.txt
+
+check-power:
+	tests/power/run.sh $(FINAL_ODB) $(RESULTS)/6_final.spef
+
 # CHECKS ON THE PLACED DATABASE
 # CI stops at global placement; after make place, give PLACED_STAGE=3_place.
 PLACED_STAGE ?= 3_3_place_gp

@@ -470,11 +470,13 @@ The plan follows the data flow from west to east:
 
 * The data banks form two columns of four, banks 0 to 3 in the west column and
   4 to 7 in the east, with banks 0 and 4 at the top. The west column is
-  mirrored, so both columns face a channel of 20.16 um that holds the 64
-  bank-port slices.
+  mirrored, so both columns face a channel of 25.92 um that holds the 64
+  bank-port slices, the banks' own registers and the hold buffers on their
+  read data.
 * With one decoder nearly all logic but the packer lies west of the banks, so
-  the bank block stands 18.36 um east of the die centre. This gives 59.4% in
-  the west half and 53.7% in the east half after placement. The strip south of
+  the bank block stands 21.24 um east of the die centre. This gives 59.2% in
+  the west half and 54.0% in the east half after placement (run record
+  "Registered ready flags and scan by clock gate"). The strip south of
   the columns holds the register block between the clock pins and the AHB pins.
 * The two syndrome macros stand side by side west of the banks, macro 0
   mirrored, so that their pins face each other across a channel of 10.8 um. The

@@ -62,10 +62,11 @@ Mutants
 -------
 
 The last mutant check (``signoff run signoff/fec_decoder.toml --only
-mutants``) caught 26 of 30 mutants over all modules and 18 of 20 in control
-logic. The survivors that a test could reach got the directed cases
-``row_marks`` and ``stream_start``. Six survivors remain. We found no input
-sequence within the specification that makes them change an output:
+mutants``), after the queues' ready flags were registered, caught 26 of 30
+mutants over all modules and 17 of 20 in control logic. The survivors that a
+test could reach got the directed cases ``row_marks`` and ``stream_start``.
+Seven survivors remain. We found no input sequence within the specification
+that makes them change an output:
 
 * 21, the syndrome macro's read enable stuck at 1. The extra reads land on the
   macro that is not selected, or on the edge at which the decoder's held word
@@ -79,6 +80,18 @@ sequence within the specification that makes them change an output:
   that frees buffer 2, so the request condition is the same. A random
   co-simulation of six seeds of 200,000 cycles against a mutated copy found
   no difference.
-* 94 and 100, the clearing of a row flag at block end. Every block that drains
+* 95 and 102, the clearing of a row flag at block end. Every block that drains
   had all 32 row flags written at its last visits, so a stale flag is read only
   after a slot overrun, which the specification's input rate never produces.
+* 99, the ready flag of syndrome load queue 0 stuck at 1. With one decoder
+  neither load queue ever holds more than one load. A load is queued two
+  cycles after a beat with an odd index, and the beat after an odd one is
+  never odd, so loads never come in consecutive cycles. A write-back goes to
+  the macro of its step's row parity, and the step row advances by one on
+  every issue, so one macro gets at most one write-back in any two cycles. The
+  count rises only in a cycle with a push and no pop, and only a write-back
+  holds a pop back, so it never reaches two. A monitor bound into the syndrome
+  store saw a peak of one load in both queues over the ten bench runs and over
+  300-block random runs at 1% and 2% SER with framing errors on 5% of blocks.
+  With two decoders both queues reach three loads (case ``burst``), but the
+  sign-off bench builds only the default of one.

@@ -1,10 +1,13 @@
 # SRAM CLOCK PINS
-# Each pin joins the leaf net of the nearest leaf buffer named after its clock. These
-# are mostly the leaves that feed the clock gates, so the SRAMs are clocked about
-# 250 ps before the flops. Hanging them on the flops' own leaves took 4,900 to 5,200
-# hold buffers against 3,557, and the second run failed legalization (DPL-0036).
+# FEC_SRAM_CLOCK chooses the leaf net that each pin joins:
+# gate: the nearest leaf buffer named after its clock. These mostly feed the clock
+#   gates, so the SRAMs are clocked about 250 ps before the flops (runs/09).
+# address: the leaf net that clocks most of the flops driving the pin's address
+#   port, so that the SRAM and its address registers share a branch.
 set block [ord::get_db_block]
-foreach {iterm root} $::sram_clock_pins {
+set sram_mode [expr {[info exists ::env(FEC_SRAM_CLOCK)] ? $::env(FEC_SRAM_CLOCK) : "gate"}]
+
+proc sram_nearest_leaf {block iterm root} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e12
@@ -17,9 +20,68 @@ foreach {iterm root} $::sram_clock_pins {
             set best_distance $distance
         }
     }
-    set leaf_net [[$best findITerm Y] getNet]
+    return [[$best findITerm Y] getNet]
+}
+
+# Flops are found backwards from the address pins, through at most six cells.
+proc sram_address_leaf {iterm} {
+    set inst [$iterm getInst]
+    set prefix [dict get {clk addr_in rclk raddr_in wclk waddr_in} [[$iterm getMTerm] getName]]
+    set nets {}
+    foreach pin [$inst getITerms] {
+        if {[string match "${prefix}*" [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+        }
+    }
+    set counts [dict create]
+    set seen [dict create]
+    for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set cell [$driver getInst]
+            if {[dict exists $seen [$cell getName]]} continue
+            dict set seen [$cell getName] 1
+            if {[[$cell getMaster] isSequential]} {
+                set clock [[$cell findITerm CLK] getNet]
+                if {$clock ne "NULL"} {
+                    dict incr counts [$clock getName]
+                }
+                continue
+            }
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend next [$input getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    set best ""
+    set best_count 0
+    dict for {name count} $counts {
+        if {$count > $best_count} {
+            set best $name
+            set best_count $count
+        }
+    }
+    return $best
+}
+
+foreach {iterm root} $::sram_clock_pins {
+    set leaf_net NULL
+    if {$sram_mode eq "address"} {
+        set name [sram_address_leaf $iterm]
+        if {$name ne ""} {
+            set leaf_net [$block findNet $name]
+        }
+    }
+    if {$leaf_net eq "NULL"} {
+        set leaf_net [sram_nearest_leaf $block $iterm $root]
+    }
     $iterm connect $leaf_net
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName], [expr {$best_distance / 1000.0}] um"
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName] ($sram_mode)"
 }
 
 # PORT BUDGETS
@@ -29,6 +91,8 @@ source $::env(FEC_SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+source $::env(FEC_FLOW)/useful_skew.tcl
 
 # REPAIR
 repair_timing_helper

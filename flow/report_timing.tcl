@@ -22,3 +22,4 @@ foreach corner {slow fast} {
 report_clock_skew
 report_clock_latency
 report_design_area
+source $::env(FEC_FLOW)/port_clocks.tcl

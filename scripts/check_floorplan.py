@@ -11,6 +11,9 @@ import tempfile
 PLATFORM_LEF = "/opt/orfs/flow/platforms/asap7/lef"
 TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 5.0
+# The tree, hold buffers and repair add cells after placement, so the final database is
+# held to a ceiling rather than to the floorplan's target.
+FINAL_UTILIZATION = 70.0
 HALF_LIMIT = 65.0
 HALF_SPREAD = 8.0
 SLVT_LIMIT = 35.0
@@ -118,6 +121,7 @@ def main():
     source.add_argument("--odb", help="placed OpenROAD database")
     source.add_argument("--def", dest="def_file", help="placed DEF")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--final", action="store_true", help="the database is routed: utilization has a ceiling")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -160,8 +164,12 @@ def main():
         if master.startswith("fake"):
             macros[name] = (master, x, y, x + round(width * micron), y + round(height * micron), orient)
     utilization = 100.0 * cell_area / core_area
-    check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization {utilization:.1f}% of {core_area:.0f} um2 (target {TARGET_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
+    if args.final:
+        check(utilization <= FINAL_UTILIZATION,
+              f"utilization {utilization:.1f}% of {core_area:.0f} um2 (at most {FINAL_UTILIZATION:.0f} when routed)")
+    else:
+        check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"utilization {utilization:.1f}% of {core_area:.0f} um2 (target {TARGET_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
 
     # HALVES AND STRIPS
     # Cells and macros are counted by the part of their outline that lies in each span of
