@@ -457,7 +457,7 @@ first synthesis at 53% utilization:
 The synthesis that sized the die (run record "Floorplan for one decoder") gave
 9,945 um2 of cells and macros, so the core holds 18,764 um2 and the die is
 158.76 x 122.04 um with a margin of 1.08 um on every side for the pins. The
-outline is fixed at RTL freeze.
+outline is fixed at RTL freeze (below).
 
 =======================  =====  ================  ==========================
 macro                    count  size (um)         pins
@@ -485,6 +485,25 @@ The plan follows the data flow from west to east:
   syndrome unit. The decoder lies between the macros and the banks. East of the
   banks are the output packer and the tx slices along the east edge.
 * Macros keep a halo of 2.16 um east and west and 1.08 um north and south.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of the run record "Registered ready flags and scan by
+clock gate" and the purge change that it led to. Its synthesis gives 9,946 um2
+of cells and macros at the floorplan, which at 53% utilization and 1.3:1 keeps
+the outline:
+
+==============  ==================
+die             158.76 x 122.04 um
+die area        19,375 um2
+core            156.60 x 119.88 um
+core area       18,773 um2
+==============  ==================
+
+The die area (19,375 um2) is the goal for ``die_area_um2``. A later RTL change
+needs a reason from a timing or power report, a review finding or a failing
+test, and a run record.
 
 Slice regions
 ~~~~~~~~~~~~~

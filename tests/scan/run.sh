@@ -46,20 +46,7 @@ esac
 # Cells come from the Liberty functions of all three flavours. Clock gates, which that leaves
 # out, are copies of one model, and physical cells are empty modules.
 models=$build/models
-if [ ! -f "$models/cells.v" ]; then
-  mkdir -p "$models"
-  libraries=()
-  for library in /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_TT_*.lib*; do
-    case "$library" in
-      *.gz) zcat "$library" > "$models/$(basename "$library" .gz)" ;;
-      *) cp "$library" "$models/" ;;
-    esac
-    libraries+=("$models/$(basename "$library" .gz)")
-  done
-  TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $models/cells.v" \
-    > "$models/yosys.log" 2>&1 || fail "yosys failed, see $models/yosys.log"
-  rm -f "${libraries[@]}"
-fi
+tests/cell_models.sh "$models" || fail "no cell models"
 cells=$build/other_cells.v
 : > "$cells"
 for cell in $(grep -ohE "\b(ICG[A-Za-z0-9]*|TAPCELL|FILLER[a-z0-9]*|DECAP[a-z0-9]*)_ASAP7_75t_(R|L|SL)\b" "$netlist" | sort -u); do
