@@ -44,7 +44,7 @@ clean-flow:
 
 # CLOCK TREE TO GDS
 # These run from the placed database of the variant and never rebuild the earlier stages.
-.PHONY: cts grt route finish report-timing
+.PHONY: cts grt route eco finish report-timing
 
 cts:
 	$(ORFS) do-cts
@@ -56,6 +56,11 @@ grt:
 
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Repairs what the routed database still misses, with extracted parasitics, and routes the
+# changed nets again. It keeps the routed database as 5_route_pre_eco.odb.
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 finish:
 	$(ORFS) do-finish
@@ -81,6 +86,7 @@ signoff:
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-power
 

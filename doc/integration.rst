@@ -18,9 +18,8 @@ Outline and pins
 
 The outline is a rectangle 1.3 times as wide as it is high, derived in the
 Greenbrier-FEC specification, section Floorplan. For the design value
-``DECODERS`` = 1 the die is about 156 x 121 um, so a row of four instances is
-about 624 um long. The outline is fixed at RTL freeze, and the LEF view gives
-the final size.
+``DECODERS`` = 1 the die is 158.76 x 122.04 um (19,375 um2), fixed at RTL
+freeze, so a row of four instances is 635 um long.
 
 =====  =====  ==========  =============================================  ================================
 edge   layer  pitch (um)  pins, from west or from south                  place
