@@ -64,6 +64,10 @@ export FEC_SDC_FILE = $(FEC_ROOT)/constraints/fec_decoder.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# The router keeps working on violations that it cannot clear until its 64th pass, at
+# about 8 minutes a pass here. From the fifth pass on only a dozen remained (runs/12), so
+# it stops after six.
+export DETAILED_ROUTE_END_ITERATION = 6
 # A global route that overflows still writes its database, so that the congestion
 # can be read from it.
 export GENERATE_ARTIFACTS_ON_FAILURE = 1

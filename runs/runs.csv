@@ -17,3 +17,11 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 09_clock_tree_sram_clocks run 10 (flop leaves),clock tree (stopped in legalization),-29.4 (at repair),,,,not routed,
 09_clock_tree_sram_clocks run 11 (address leaves),clock tree (DPL-0036),-29.4 (at repair),,,,not routed,
 10_global_route,global route (DPL-0036 after repair),-56.1 (at repair),-194.9 (at repair),-40.5 (at repair),0,not routed,
+11_ready_flags_and_scan_groups (placement),placement,2.6,0,-12.3 (ideal clocks),,not routed,
+11_ready_flags_and_scan_groups gate (SRAM clocks on gate leaves),clock tree,-91.6,-1602.1,8.9,,not routed,11188
+11_ready_flags_and_scan_groups address (SRAM clocks on address leaves),clock tree,-94.0,-2122.5,9.4,,not routed,
+11_ready_flags_and_scan_groups gate,global route,-119.9,-510.7,9.8,0,not routed,11188
+12_first_full_pass (placement),placement,0.2,0,,,not routed,
+12_first_full_pass,clock tree,-1.4,-3.8,-6.7,,not routed,11182
+12_first_full_pass,global route,-8.2,-10.3,8.8,0,not routed,11200
+12_first_full_pass (64 passes allowed),detailed route (stopped in pass 7),,,,,12,
