@@ -52,11 +52,23 @@ test                            what it checks
 ``tests/xcheck/run.sh``         four-state Icarus run, no control output unknown
                                 after reset with the lane idle
 ``tests/scan/run.sh``           scan shift through every chain of the placed
-                                netlist
+                                or final netlist
+``tests/power/run.sh``          standard-cell idle power at most 15% of the
+                                workload's, from the bench's ``idle`` and
+                                ``workload`` runs on the final netlist with its
+                                SPEF (TT corner, zero-delay activity)
+``scripts/check_floorplan.py``  outline, utilization of the core and of each
+                                span, keep-outs, pins, layers, scan flops, SLVT
+                                share and slice flops in their regions, on a
+                                placed database or (``--final``) a routed one
 ==============================  ==================================================
 
-Each of these was run once on a bad input (a corrupted expected value, a
-removed reset or a swapped chain entry) and failed.
+Each of these was run once on a bad input and failed: a corrupted expected
+value, a removed reset, a swapped chain entry, and for the power check a
+missing SPEF, a SPEF cut to 20,000 nets, the workload's activity given as the
+idle one, and a limit of 1%. The idle power check has run only on a globally
+placed database with estimated wires (idle 2.0% of the workload), not yet on a
+final one.
 
 Mutants
 -------
