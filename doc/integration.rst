@@ -9,9 +9,9 @@ and power the block. The behaviour at the ports and registers is in the
 Greenbrier-FEC interface document, and the derivations are in the
 Greenbrier-FEC specification.
 
-The block is not yet routed or signed off. Its outline and timing figures
-come from synthesis, unit synthesis and the placement of an earlier build, and
-they may change until sign-off.
+The block is not yet signed off. The outline is fixed at RTL freeze. The
+timing figures come from the global route of the frozen RTL (run record
+"First full pass to GDS"), and they may change until sign-off.
 
 Outline and pins
 ----------------
@@ -64,7 +64,10 @@ ports                            clock  input (ps)      output (ps)     driver  
 * Port delays are taken from the mean clock arrival at the block's own
   registers, not from the clock pin. The chip's clock tree must therefore
   balance the aligner and deframer registers to the block's insertion delay,
-  which the Liberty views give.
+  which the Liberty views give. At global route of the frozen RTL that delay
+  was 379 ps at the rx registers and 370 ps at the tx registers (spread
+  7.7 ps and 6.1 ps), and 171 to 177 ps at the AHB registers, at SS
+  (estimates).
 * ``rst_n`` has no input delay. Its path to the reset synchronizer is bounded
   to 889 ps without clock latency.
 * In shift mode every port has 2.5 ns in and out. The AHB ports, ``hresetn``,
@@ -120,7 +123,8 @@ Power
 -----
 
 * The specification's IR-drop limit is 3% static drop per rail. The block's
-  own sign-off takes the whole 3% from its M9 pins. In a hierarchy the drops of
+  own sign-off takes the whole 3%, fed at nine points a rail on the M9 straps,
+  about 43 um apart, in place of the chip's bumps. In a hierarchy the drops of
   the levels add, so the 3% must be shared between the chip's grid and the
   block, and the block will be checked again against the share that it gets.
 * The IR-drop analysis takes 3 mW per data bank and 2 mW per syndrome macro,
