@@ -11,7 +11,22 @@ Tcl and Python hooks.
 
 ![placed layout](runs/placement.png)
 
-The design is **not signed off**: it is placed on its floorplan, not routed. It has one level, so flat timing across a hierarchy does not apply.
+The design is **not signed off**. The frozen RTL has been placed, given its
+clock tree, routed globally with no overflow and routed in detail once
+(runs/12). The detailed router left twelve violations, six of them between
+abutting banks, which the next floorplan removes. The whole sign-off run has not
+been made on a final database yet.
+
+The block has one level and no hardened partition, so flat timing across a
+hierarchy does not apply: the sign-off run times the whole block flat.
+
+## RTL freeze
+
+The RTL is frozen. The die outline that 53% utilization gives at 1.3:1 is
+158.76 x 122.04 um (19,375 um2), with a core of 156.60 x 119.88 um, and it can
+join the limits as a goal on `die_area_um2`. A later RTL change needs a reason
+from a report, a review or a failing test, and a run record (doc/specification.rst,
+section RTL freeze).
 
 ## Targets and results
 
@@ -23,41 +38,42 @@ decoder and 63,780 with two, and the specification takes the value nearest
 |---|---|---|---|
 | payload on `tx`, 7 of 8 input, 1% SER | at least 110 Gb/s | 110.24 Gb/s | `signoff --only bench`, run `test=workload` |
 | `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two | `tests/bench/run.sh`, `tests/bench/run_d2.sh` |
-| RTL coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | `signoff --only mutants`, doc/verification.rst |
-| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | +3.5 ps after placement, ideal clocks (estimate) | runs/07 |
-| fabric clock setup at SS (2.5 ns) | WNS 0 | +795.6 ps after placement | runs/07 |
-| hold, 8 ps uncertainty | WNS 0 | -11.5 ps at ideal clocks, not yet repaired | runs/07 |
-| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.30:1), 53.0% at floorplan, 56.5% after placement | runs/05 |
-| placed cells | about 50,000 | 45,690 (taps aside) | runs/05 |
-| SLVT share | at most 35% of cells | 5.5% after placement | runs/07 |
+| RTL coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage`, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | `signoff --only mutants`, doc/verification.rst |
+| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | -8.2 ps at global route, on one clock-gate enable (estimate) | runs/12 |
+| hold at SS and FF, 8 ps uncertainty | WNS 0 | +21.2 ps (SS), +8.8 ps (FF) at global route | runs/12 |
+| fabric clock setup at SS (2.5 ns) | WNS 0 | met at global route | runs/12 |
+| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.30:1), 53.0% at floorplan, 60% after the tree | runs/11, runs/12 |
+| placed cells | about 50,000 | 49,972 at global route (taps and fill aside) | runs/12 |
+| SLVT share | at most 35% of cells | 6.4% at global route | runs/12 |
 | routing layers | M1 to M7 signals, M8 and M9 power | flow settings hold them (`make check-floorplan`) | runs/08 |
-| clock tree and global route | met timing, no overflow | tree built, SS setup -60.6 ps after it; global route 0 overflow, but its repair leaves -56.1 ps setup and -40.5 ps hold and legalization fails | runs/09, runs/10 |
-| static IR drop | 3% per rail | not run, no routed database | |
-| idle power | at most 15% of full load | not measured | |
-| slice flops in their regions on the routed database | every flop | not routed yet | |
-| sign-off in both modes at SS and FF | SIGNOFF PASS | not run, no routed database | |
+| clock tree | insertion and skew at the port registers | rx 379 ps (skew 7.7 ps), tx 370 ps (6.1 ps), AHB 171 to 177 ps at global route | runs/12 |
+| global route | no overflow | 0 overflow, 428,029 um | runs/12 |
+| detailed route | no violation | 12 violations after six passes, six of them between abutting banks | runs/12 |
+| static IR drop | 3% per rail | not run, no final database | |
+| idle power | at most 15% of full load | script ready (`make check-power`), not run on a final database | |
+| slice flops in their regions on the routed database | every flop | 108 regions, 1,437 flops, none outside at global route (`check_floorplan.py --final`) | |
+| sign-off in both modes at SS and FF | SIGNOFF PASS | not run on a final database; crossings, structure, placement, macros and size pass on the global-route database | runs/12 |
 
-The layout figures come from the flow at commit 93df334, and the function
-figures from commit f300d77. Timing rests on the kit's typical-only SRAM views
-(derated by 10%), so every timing figure is an estimate. The block has a
-first clock tree and global route (runs/09 and 10) but no detailed routing or
-GDS yet. What is open stands in `signoff/pending`.
+Timing rests on the kit's typical-only SRAM views (derated by 10%), so every
+timing and power figure is an estimate. What is open stands in
+`signoff/pending`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `fec_decoder` |
-| `sim/` | own simulation models of `fakeram7_128x64` and `fakeregfile_128x64` |
+| `sim/` | own simulation models of `fakeram7_128x64`, `fakeregfile_128x64` and the clock gate |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact Python reference model and the vector generator |
-| `tests/` | vectors (`tests/cases/`, written by `python3 -m model.generate`), unit tests, the scan shift simulation and the four-state reset check |
-| `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS configuration and hooks: floorplan, pins, macros, power grid, scan, slice regions |
+| `tests/` | vectors (`tests/cases/`, written by `python3 -m model.generate`), unit tests, the scan shift simulation, the four-state reset check and the idle power check |
+| `constraints/` | SDC for the modes `func` and `shift`, and the flow's own SDC |
+| `flow/` | ORFS configuration and hooks: floorplan, pins, macros, power grid, scan, slice regions, clock tree, ECO |
+| `scripts/` | the CI driver and the floorplan and layout check |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes |
-| `runs/` | the table of runs, a record of each run that decided something, and the layout picture |
+| `doc/` | specification, interface, design review, verification and integration notes |
+| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts |
 
 ## Tools
 
@@ -71,10 +87,18 @@ signoff/fec_decoder.toml` counts as signed off.
 
 ```
 make ci            # the test command: model, unit tests, testbench, sign-off function groups, flow through global placement, early sign-off
+make signoff       # outside CI: clean flow to GDS, the whole sign-off run and the own checks (about three hours on 8 threads)
 make place         # synthesis to detailed placement in build/flow
+make cts grt route eco finish   # the later stages, each from the database of the one before
 bash tests/bench/run.sh       # the testbench, DECODERS = 1
 bash tests/bench/run_d2.sh    # the testbench with two decoders
 python3 -m model.generate     # rebuild the vectors in tests/cases
 ```
+
+The own checks for what sign-off does not measure run on the final database
+(`make check-final check-final-scan check-xcheck check-power`): utilization of
+the core and of each span of the floorplan, the SLVT share, every slice flop in
+its region, the scan shift simulation through all 16 chains, the four-state
+reset check (R5) and the standard cells' idle power against the workload's.
 
 `build/` is a scratch folder and is never committed.
