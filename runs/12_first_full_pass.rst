@@ -85,7 +85,18 @@ between the banks of a column (``flow/macros.tcl``), which needs a new
 floorplan and so a new run from placement.
 
 The rerun with six passes started again from the global-route database on 15
-threads. It had not finished when this record was written.
+threads. It took 1 h 39 min and ended as the first attempt had, with 339,794 um of
+wire, 571,138 vias and twelve violations (the same six bank faults, one M3
+spacing and five recheck markers)::
+
+    [INFO DRT-0199]   Number of violations = 12.
+    Viol/Layer          M2     M3     M4
+    Metal Spacing        0      1      6
+    Recheck              2      2      1
+
+The routed database (``5_route.odb``) was written. Fill, the final report and
+the GDS were still running when the session ended, so no final timing, GDS or
+routed picture exists from this run.
 
 The placed layout of this run is ``runs/placement.png`` (macros blue, flops
 green, slice fences red). The floorplan check on the global-route database

@@ -25,3 +25,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 12_first_full_pass,clock tree,-1.4,-3.8,-6.7,,not routed,11182
 12_first_full_pass,global route,-8.2,-10.3,8.8,0,not routed,11200
 12_first_full_pass (64 passes allowed),detailed route (stopped in pass 7),,,,,12,
+12_first_full_pass (six passes),detailed route,,,,,12,11200
