@@ -94,9 +94,19 @@ spacing and five recheck markers)::
     Metal Spacing        0      1      6
     Recheck              2      2      1
 
-The routed database (``5_route.odb``) was written. Fill, the final report and
-the GDS were still running when the session ended, so no final timing, GDS or
-routed picture exists from this run.
+Fill and the final report followed (``6_final.odb`` and ``6_final.spef``,
+extracted with the kit's RCX rules). The flow's final report, with both corners
+in one session, read::
+
+    tns max -8.68
+    wns max -8.01
+    -1.57   slack (VIOLATED)   (hold, FF: bank_slice[41].write_byte[0] into bank[5])
+    scan_out_buffer_5/Y   320.00  336.15  -16.15 (VIOLATED)   (max slew)
+    scan_out_buffer_6/Y   320.00  326.33   -6.33 (VIOLATED)
+
+The GDS merge was still running when the session had to end, so no GDS, no
+routed picture and no sign-off figures exist from this run. These figures are
+the flow's, not sign-off's, and rest on the typical-only SRAM views.
 
 The placed layout of this run is ``runs/placement.png`` (macros blue, flops
 green, slice fences red). The floorplan check on the global-route database
