@@ -99,7 +99,7 @@ extracted with the kit's RCX rules). The flow's final report, with both corners
 in one session, read::
 
     tns max -8.68
-    wns max -8.01
+    wns max -8.01   (u_reset_sync.reset_held into u_bank_array.u_read_gate's enable)
     -1.57   slack (VIOLATED)   (hold, FF: bank_slice[41].write_byte[0] into bank[5])
     scan_out_buffer_5/Y   320.00  336.15  -16.15 (VIOLATED)   (max slew)
     scan_out_buffer_6/Y   320.00  326.33   -6.33 (VIOLATED)

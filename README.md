@@ -40,7 +40,7 @@ decoder and 63,780 with two, and the specification takes the value nearest
 | `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two | `tests/bench/run.sh`, `tests/bench/run_d2.sh` |
 | RTL coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | `signoff --only mutants`, doc/verification.rst |
-| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | -8.0 ps after detailed route (flow report, extracted), -8.2 ps at global route, on one clock-gate enable (estimates) | runs/12 |
+| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | -8.0 ps after detailed route (flow report, extracted: reset into a clock-gate enable), -8.2 ps at global route (rx_valid into a clock-gate enable) (estimates) | runs/12 |
 | hold at SS and FF, 8 ps uncertainty | WNS 0 | -1.6 ps at FF after detailed route (flow report), +8.8 ps at global route | runs/12 |
 | fabric clock setup at SS (2.5 ns) | WNS 0 | met at global route | runs/12 |
 | outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.30:1), 53.0% at floorplan, 60% after the tree | runs/11, runs/12 |
