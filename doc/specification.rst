@@ -469,7 +469,9 @@ macro                    count  size (um)         pins
 The plan follows the data flow from west to east:
 
 * The data banks form two columns of four, banks 0 to 3 in the west column and
-  4 to 7 in the east, with banks 0 and 4 at the top. The west column is
+  4 to 7 in the east, with banks 0 and 4 at the top, 1.08 um apart in each
+  column (abutting banks left M4 spacing violations at the lowest read-data
+  pin, run record "First full pass"). The west column is
   mirrored, so both columns face a channel of 25.92 um that holds the 64
   bank-port slices, the banks' own registers and the hold buffers on their
   read data.

@@ -32,7 +32,12 @@ set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set channel 25.92
 set block_offset [expr {[llength $decoders] == 1 ? 21.24 : 6.0}]
 set block_middle_x [expr {$die_middle_x + $block_offset}]
-set block_top [expr {$core_bottom + ($core_height - 4 * $bank_height) * 2 / 3 + 4 * $bank_height}]
+# Banks in a column stand 1.08 um (four rows) apart. Abutting, the router left six M4
+# spacing violations between each bank's rd_out[0] wire and the obstruction of the bank
+# below (runs/12).
+set bank_gap 1.08
+set column_height [expr {4 * $bank_height + 3 * $bank_gap}]
+set block_top [expr {$core_bottom + ($core_height - $column_height) * 2 / 3 + $column_height}]
 set west_x [expr {$block_middle_x - $channel / 2 - $bank_width}]
 set east_x [expr {$block_middle_x + $channel / 2}]
 
@@ -41,7 +46,7 @@ foreach inst [$block getInsts] {
     if {![regexp {bank\\?\[(\d)\\?\]} [$inst getName] -> bank]} {
         error "macros: no bank index in [$inst getName]"
     }
-    set y [expr {$block_top - ($bank % 4 + 1) * $bank_height}]
+    set y [expr {$block_top - ($bank % 4 + 1) * $bank_height - ($bank % 4) * $bank_gap}]
     if {$bank < 4} {
         place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation MY
     } else {
