@@ -282,6 +282,18 @@ dict for {clock ports} $chain_ports {
 }
 
 # STITCH
+# A port buffer goes on the nearest point of the core to its pin; legalization finds its row.
+set ::core_box [$block getCoreArea]
+proc scan_place_at_port {buffer place} {
+    global core_box
+    lassign $place x y
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - $width)}]
+    set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax] - $height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
 set results $::env(RESULTS_DIR)
 set chain_file [open $results/scan_chains.txt w]
 puts $chain_file "# chain domain scan_in scan_out length, then position, QN inversions from scan_in (parity), flop"
@@ -329,6 +341,15 @@ foreach entry $chains {
         if {[$buffered getNet] ne "NULL"} {
             set previous [$buffered getNet]
         }
+    } else {
+        # The RTL leaves scan_in unread, so buffer_ports gave it no buffer before the
+        # chains existed: the chain gets one beside the port (runs/12: four scan inputs met
+        # a flop directly).
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+        scan_place_at_port $buffer $in_place
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$buffer findITerm Y] connect $previous
     }
 
     puts $chain_file "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\] [llength $chain_flops]"
@@ -393,9 +414,10 @@ foreach entry $chains {
         set flavour [lindex [split [[[lindex $chain_flops end] getMaster] getName] _] end]
         set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
         set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
-        lassign [scan_center [[lindex $chain_flops end] getBBox]] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        # Beside the port, so that the buffer drives the port's load over a short wire
+        # (runs/12: placed at the last flop, two missed the 320 ps slew limit). Repair
+        # buffers the wire from the last flop.
+        scan_place_at_port $buffer $out_place
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $out_net
     }
