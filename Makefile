@@ -125,7 +125,7 @@ early:
 # TESTS
 # The test command of the project: model, unit tests, testbench with both decoder counts, four-state check,
 # the sign-off function groups, the flow through global placement and the early sign-off run.
-CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck signoff_function \
+CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass signoff_function \
 	global_place check_floorplan early
 
 .PHONY: ci

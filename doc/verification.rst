@@ -51,6 +51,11 @@ test                            what it checks
                                 clocks
 ``tests/xcheck/run.sh``         four-state Icarus run, no control output unknown
                                 after reset with the lane idle
+``tests/reset_bypass/run.sh``   SAT proof in Yosys that with ``test_mode`` at 1
+                                the core reset is the inverse of ``rst_n`` for
+                                every state of the reset synchronizer, the
+                                reason for the shift-mode exception in
+                                ``constraints/shift.sdc``
 ``tests/scan/run.sh``           scan shift through every chain of the placed
                                 or final netlist
 ``tests/power/run.sh``          standard-cell idle power at most 15% of the
@@ -66,7 +71,9 @@ test                            what it checks
 Each of these was run once on a bad input and failed: a corrupted expected
 value, a removed reset, a swapped chain entry, and for the power check a
 missing SPEF, a SPEF cut to 20,000 nets, the workload's activity given as the
-idle one, and a limit of 1%. The idle power check has run only on a globally
+idle one, and a limit of 1%. The reset bypass proof fails when given
+``test_mode`` at 0 (``tests/reset_bypass/run.sh 0``), where the reset follows the
+synchronizer. The idle power check has run only on a globally
 placed database with estimated wires (idle 2.0% of the workload), not yet on a
 final one.
 

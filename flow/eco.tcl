@@ -12,15 +12,23 @@ proc eco_report {label} {
 }
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction alone leaves the timer without parasitics: they are written and read back,
+# once for each corner, as sign-off reads them.
+proc eco_parasitics {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+eco_parasitics 5_route_eco_before
 eco_report before
 
-set setup_slack [sta::worst_slack -corner slow -max]
-set hold_slack [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    puts "ECO: timing met on the routed database, nothing to repair"
-    exit
-}
+# The router's leftover violations are mended by the detailed route below as well, so the
+# round runs even when timing and slew are met.
+set slew_violations [sta::max_slew_violation_count]
+puts "ECO: $slew_violations max slew violations before repair"
 orfs_write_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
 
 # REPAIR
@@ -34,7 +42,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100 -verbose
+# repair_design mends the max slew of long output nets (the scan-out buffers missed 320 ps
+# in runs/12). The hold margin covers the 6 ps by which one extraction for every corner
+# can differ from per-corner parasitics at the fast corner.
+repair_design -verbose
+repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 
@@ -66,6 +78,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_parasitics 5_route_eco_after
 eco_report after
+puts "ECO: [sta::max_slew_violation_count] max slew violations after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -18,6 +18,7 @@ STEPS = {
     "registers": ["make", "-C", "tests/registers"],
     "decoders_2": ["bash", "tests/bench/run_d2.sh"],
     "xcheck": ["bash", "tests/xcheck/run.sh"],
+    "reset_bypass": ["bash", "tests/reset_bypass/run.sh"],
     "signoff_function": ["signoff", "run", "signoff/fec_decoder.toml", "--only", "lock,design,bench,coverage,mutants",
                          "-j", "8", "--out", "build/signoff/function"],
     "global_place": ["make", "global-place"],
