@@ -12,7 +12,10 @@ proc sram_nearest_leaf {block iterm root} {
     set best ""
     set best_distance 1e12
     foreach inst [$block getInsts] {
-        if {![string match "clkbuf_leaf_*_$root" [$inst getName]]} continue
+        # Only leaves of the root's own tree: a pattern with a wildcard also took leaves of
+        # gated nets whose names end in _clk, and clocked 8 of 12 SRAM pins through other
+        # units' clock gates in runs/12 (sign-off's equivalence check found them).
+        if {![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> leaf_root] || $leaf_root ne $root} continue
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
@@ -69,6 +72,23 @@ proc sram_address_leaf {iterm} {
     return $best
 }
 
+# A leaf net must reach the root through buffers and inverters alone, never a clock gate.
+proc sram_check_ungated {net root} {
+    set name [$net getName]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[$net getName] eq $root} return
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[$driver getInst] getMaster]
+        set input [[$driver getInst] findITerm A]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "post_cts: SRAM leaf $name reaches [[$driver getInst] getName] ([$master getName]) before $root"
+        }
+        set net [$input getNet]
+    }
+    error "post_cts: SRAM leaf $name does not reach $root"
+}
+
 foreach {iterm root} $::sram_clock_pins {
     set leaf_net NULL
     if {$sram_mode eq "address"} {
@@ -80,6 +100,7 @@ foreach {iterm root} $::sram_clock_pins {
     if {$leaf_net eq "NULL"} {
         set leaf_net [sram_nearest_leaf $block $iterm $root]
     }
+    sram_check_ungated $leaf_net $root
     $iterm connect $leaf_net
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName] ($sram_mode)"
 }
