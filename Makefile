@@ -58,7 +58,9 @@ route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repairs what the routed database still misses, with extracted parasitics, and routes the
-# changed nets again. It keeps the routed database as 5_route_pre_eco.odb.
+# changed nets again. It keeps the routed database as 5_route_pre_eco.odb. Not part of make
+# signoff: on runs/12 its detailed route rerouted every net and stood at 730,991 violations
+# at 30% of the first pass after 17 minutes, and was stopped (runs/13).
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
@@ -86,7 +88,6 @@ signoff:
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
-	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-power
 

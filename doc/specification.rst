@@ -261,8 +261,8 @@ Store and queue sizes
 ---------------------
 
 The model gives the peak update-store occupancy at 1% symbol error rate with
-a framing error every 40th block (``python3 -m model sizing``). We size each
-store at 1.5 times the peak, rounded up to a multiple of 8.
+a framing error every 40th block (``python3 -m model sizing``). Each
+store is sized at 1.5 times the peak, rounded up to a multiple of 8.
 
 ==========  =====================  =====================  =====
 DECODERS    peak, 8 x 400 blocks   peak, 4 x 2000 blocks  depth
@@ -284,7 +284,7 @@ Decoder count
 -------------
 
 The specification's size is about 50,000 placed cells, and ``DECODERS`` moves
-the size more than any other choice. We take the value whose trial synthesis
+the size more than any other choice. The design value is the one whose trial synthesis
 lies nearest 50,000 cells. Both values were synthesized with the flow's own
 settings (``make synth``, slow corner, LVT, RVT and SLVT cells):
 

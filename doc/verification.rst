@@ -84,7 +84,7 @@ The last mutant check (``signoff run signoff/fec_decoder.toml --only
 mutants``), after the queues' ready flags were registered, caught 26 of 30
 mutants over all modules and 17 of 20 in control logic. The survivors that a
 test could reach got the directed cases ``row_marks`` and ``stream_start``.
-Seven survivors remain. We found no input sequence within the specification
+Seven survivors remain. No input sequence was found within the specification
 that makes them change an output:
 
 * 21, the syndrome macro's read enable stuck at 1. The extra reads land on the

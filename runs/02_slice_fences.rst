@@ -13,7 +13,7 @@ beside its ``wd_in`` byte, 9.7 um apart, so 74 flops landed between the bands. T
 placer also left 3,542 other cells inside the fences, and legalization took 4 min
 50 s to push them out.
 
-We now place the slice flops ourselves, in ``POST_TAPCELL_TCL``, on free sites of
+The flow now places the slice flops itself, in ``POST_TAPCELL_TCL``, on free sites of
 their bands nearest the pins, and mark them FIRM. The global placer then puts the
 logic around them. With groups whose members are all fixed it diverged::
 

@@ -1,7 +1,7 @@
 Supply pins of repair buffers
 =============================
 
-The place target ends with our own check of the placed database. On its first
+The place target ends with the project's own check of the placed database. On its first
 clean placement it failed::
 
     FAIL supply: every supply pin on its net

@@ -55,7 +55,7 @@ east of the banks   35.4%               30.9%
 core                57.7%               56.5%
 ==================  ==================  ==================
 
-We kept 18.36 um. The strip east of the banks stays light, because only the packer and
+The channel stayed at 18.36 um. The strip east of the banks stays light, because only the packer and
 the tx slices want to be there.
 
 Scan chains

@@ -2,7 +2,7 @@ CI targets and the early sign-off check
 =======================================
 
 CI builds the block only as far as global placement, with the scan hook, and judges
-that database. We ran the targets from an empty work area (``FLOW_VARIANT=ci``) on 8
+that database. The targets ran from an empty work area (``FLOW_VARIANT=ci``) on 8
 threads, while other jobs shared the machine:
 
 =======================  ==========  ========================================

@@ -5,8 +5,8 @@ The clock tree starts from the placed database of run 07, in its own variant
 (``FLOW_VARIANT=route``), on 6 threads. The tree builder works on a BUFx12 list
 with the M5 clock wire setting. Timing repair runs in ``flow/post_cts.tcl``
 rather than in the stock step, after the SDC is read again so that the port
-delays refer to the built tree. We disconnect the ten SRAMs' twelve clock pins in
-``flow/cts.tcl`` before the tree is built and connect them again after it.
+delays refer to the built tree. The flow disconnects the ten SRAMs' twelve clock pins in
+``flow/cts.tcl`` before the tree is built and connects them again after it.
 
 The clock is gated on most branches. The tree builder makes a top tree over
 the 66 ICGs and 52 ungated flops of ``clk``, and then a tree below each gate
@@ -19,7 +19,7 @@ the 66 ICGs and 52 ungated flops of ``clk``, and then a tree below each gate
 The gates are therefore clocked about 130 ps after the root, and the flops below
 them 300 to 440 ps after it. The leaves that feed the gates do not reach the flops,
 so the choice of leaf for the SRAMs decides which side of them needs hold repair.
-We tried three:
+Three were tried:
 
 * Run 09: the nearest leaf buffer named after ``clk``. Six banks landed on leaves
   that feed the gates and two on ``rotate_clk`` leaves. The syndrome store's
@@ -43,7 +43,7 @@ Run 11 left 45 cells unplaced::
     [INFO DPL-0035]  u_bank_array.queue\[0\].u_queue.read_pointer\[1\]$_SDFF_PP0_
     [ERROR DPL-0036] Detailed placement failed.
 
-We stopped run 10 during legalization, having read its hold repair as stuck at
+Run 10 was stopped during legalization, its hold repair having been read as stuck at
 -28 ps. It had in fact closed at +10 ps. Its database was not kept.
 
 Run 09 goes on. Most of its hold buffers are on the scan shift paths (``/SI``),

@@ -43,8 +43,8 @@ of them flops, so the step ended with an error and wrote no database::
 The five cells belong to no fence. They stood at x = 96.7 to 98.1 um and
 y = 74 to 79 um after the tree, in the channel between the two columns of slice
 fences, where bank 5's own registers and the repair buffers compete for the
-few free sites. We take that channel's fill to be the
-cause, but did not measure it.
+few free sites. That channel's fill is the likely
+cause, which was not measured.
 
 =================  ===============  ===============================
 SS unless noted    after the tree   global route (repair's figures)
@@ -70,7 +70,7 @@ Stage times on 6 threads: pin access 7 min 04, the global route 2 min 07,
 slew repair 48 s with the incremental route 56 s, and timing repair 10 min 08
 (most of it the stalled hold repair). The step took 22 min 32 in all.
 
-Before another pass, we would:
+Before another pass, the plan is to:
 
 * give the channel between the slice fence columns more room, or keep the hold
   buffers out of it;

@@ -83,7 +83,7 @@ although every user of the mask is clocked by the pipeline clock, which only tic
 on an issued step. Commit 6871829 drops the issue term, so the popcount starts from
 flops. The next run starts from that RTL.
 
-We also tried ``flow/useful_skew.tcl`` on the old RTL, which puts delay buffers in
+``flow/useful_skew.tcl`` was also tried on the old RTL, which puts delay buffers in
 front of the clock pins of flops that miss setup while their own paths have room. It
 added 144 buffers. Repair then found 560 endpoints with setup violations, against 65
 without the skew, met setup (+0.46 ps), and hold took 497 buffers. That run was not

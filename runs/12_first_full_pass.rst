@@ -79,7 +79,7 @@ five recheck markers on one net::
 
 The router cannot clear the bank faults, so it would have run to its 64th pass,
 and its seventh (a stubborn-tiles pass over the whole block) took over 8 minutes.
-We stopped it there, which loses the database, and set
+It was stopped there, which loses the database, and
 ``DETAILED_ROUTE_END_ITERATION = 6`` in ``flow/config.mk``. The cure is a gap
 between the banks of a column (``flow/macros.tcl``), which needs a new
 floorplan and so a new run from placement.
@@ -104,9 +104,8 @@ in one session, read::
     scan_out_buffer_5/Y   320.00  336.15  -16.15 (VIOLATED)   (max slew)
     scan_out_buffer_6/Y   320.00  326.33   -6.33 (VIOLATED)
 
-The GDS merge was still running when the session had to end, so no GDS, no
-routed picture and no sign-off figures exist from this run. These figures are
-the flow's, not sign-off's, and rest on the typical-only SRAM views.
+These figures are the flow's, not sign-off's, and rest on the typical-only
+SRAM views.
 
 The placed layout of this run is ``runs/placement.png`` (macros blue, flops
 green, slice fences red). The floorplan check on the global-route database
@@ -115,7 +114,39 @@ half 56.9%, 49,972 cells, SLVT 6.4%, all 1,437 slice flops in their regions.
 Moving one rx slice flop 57 um east in a copy of the DEF made it fail
 (``1 outside``).
 
-Not run: the whole sign-off run, the idle power, IR drop and scan checks on a
-final database.
+Sign-off of this database
+-------------------------
+
+The GDS merge was interrupted at first and made later from the same
+``6_final.def`` (``make finish``'s GDS step, 19 s). The whole sign-off run
+(``signoff run signoff/fec_decoder.toml -j 6 --record``, signoff 1.6d, from a
+checkout of commit c224870) then judged it: lock, design, bench, coverage,
+mutants, size and goals passed; DRC and LVS passed but for their stale pending
+rows. It found four faults that the flow's reports had not shown:
+
+* 8 of the 12 SRAM clock pins sat on leaves of other units' gated clocks
+  (``equiv``: 8 of 884 macro inputs differ from the synthesised netlist). The
+  pattern ``clkbuf_leaf_*_clk`` in ``flow/post_cts.tcl`` also matched leaves of
+  gated nets whose names end in ``_clk``, such as the rx rotate gate's. The
+  final netlist therefore failed every gate-level bench run (``gatesim``:
+  the upper 64 bits of the first tx beat wrong), and power and IR drop, which
+  need the workload to pass, could not run.
+* Four scan inputs met a flop with no buffer (``electrical``, port_buffers):
+  the RTL leaves ``scan_in`` unread, so ``buffer_ports`` had nothing to buffer,
+  and the stitching connected the first flop straight to the port.
+* Two scan-out buffers, placed at their chain's last flop, drove the port over
+  a long wire: 336.2 and 326.3 ps against the 320 ps limit at SS.
+* In shift mode the removal check from ``rst_n`` to the reset synchronizer's
+  two stages missed by 98.3 ps at SS (70.7 ps at FF).
+
+The other misses: setup -8.0 ps at SS (``u_reset_sync.reset_held`` into the
+bank array's read clock gate, 2 of 19,079 endpoints), port skew 46.1 ps against
+44.45 ps at 2 of 291 clk port registers, the six M4 and one M3 spacing
+violations above, the scan ports' missing func budget (``sdc``), and ``rtl``:
+2,730 of 9,195 registers not proved equal to the RTL. With the SRAM clocks put
+on root leaves by a script on a copy of the database, ``equiv`` passed and
+``rtl`` still failed (2,728 registers), so that fault is not the clocks'.
+
+Run 13 carries the fixes for the first four and the bank gap.
 
 
