@@ -44,7 +44,7 @@ clean-flow:
 
 # CLOCK TREE TO GDS
 # These run from the placed database of the variant and never rebuild the earlier stages.
-.PHONY: cts grt route eco finish report-timing
+.PHONY: cts grt route eco finish vt-eco report-timing
 
 cts:
 	$(ORFS) do-cts
@@ -68,6 +68,14 @@ finish:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# Swaps cells on the paths that still miss setup, and the drivers of nets over the slew
+# limit, for their SLVT twins on the filled database (flow/vt_eco.tcl): no pin moves, so
+# only the final report and the GDS are made again.
+vt-eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=6_0_vt_eco
+	$(ORFS) do-6_report
+	$(ORFS) do-gds
+
 REPORT_STAGE ?= 4_cts
 
 report-timing:
@@ -89,6 +97,7 @@ signoff:
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory vt-eco
 	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-power
 
 signoff-run:
