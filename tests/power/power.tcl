@@ -59,15 +59,43 @@ foreach master [dict keys $masters] {
 # CONSTRAINTS AND PARASITICS
 read_sdc constraints/func.sdc
 
-# Returns the count of drivers without parasitics, whole or partial.
+# Returns the count of drivers without parasitics, whole or partial. A driver whose net has
+# no load (a clock tree's dummy load cell, an unused macro output, an unread input port) has
+# no wire to extract and draws no switching power, so it is not counted; a driver that the
+# report names but the timer cannot find is counted.
 proc unannotated_drivers {report} {
-    report_parasitic_annotation > $report
+    report_parasitic_annotation -report_unannotated > $report
     set text [read_text $report]
     if {![regexp {Found (\d+) unannotated drivers} $text -> whole]
             || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         error "report_parasitic_annotation does not parse: $text"
     }
-    return [expr {$whole + $partial}]
+    set listed 0
+    set missing 0
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        incr listed
+        set object [get_pins -quiet $name]
+        if {$object eq ""} {
+            set object [get_ports -quiet $name]
+        }
+        if {$object eq ""} {
+            incr missing
+            continue
+        }
+        set net [get_nets -quiet -of_objects $object]
+        if {$net eq ""} continue
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $loads] + [llength $ports] > 0} {
+            incr missing
+        }
+    }
+    if {$listed != $whole + $partial} {
+        error "report_parasitic_annotation lists $listed drivers for [expr {$whole + $partial}] found"
+    }
+    return $missing
 }
 
 if {$::env(POWER_SPEF) ne ""} {
