@@ -64,10 +64,12 @@ ports                            clock  input (ps)      output (ps)     driver  
 * Port delays are taken from the mean clock arrival at the block's own
   registers, not from the clock pin. The chip's clock tree must therefore
   balance the aligner and deframer registers to the block's insertion delay,
-  which the Liberty views give. At global route of the frozen RTL that delay
-  was 379 ps at the rx registers and 370 ps at the tx registers (spread
-  7.7 ps and 6.1 ps), and 171 to 177 ps at the AHB registers, at SS
-  (estimates).
+  which the Liberty views give. At global route of run 13 that delay was
+  357.7 to 364.8 ps at the tx registers and 171 to 180 ps at the AHB
+  registers, at SS (estimates). The rx registers came out about 80 ps later
+  than the mean of the port registers in that tree (sign-off's port skew:
+  ``u_rx_unit.port_valid`` at 413 ps against a mean of 330 ps), which misses
+  the specification's skew limit and stands in the block's open items.
 * ``rst_n`` has no input delay. Its path to the reset synchronizer is bounded
   to 889 ps without clock latency.
 * In shift mode every port has 2.5 ns in and out. The AHB ports, ``hresetn``,
@@ -129,10 +131,15 @@ Power
   block, and the block will be checked again against the share that it gets.
 * The IR-drop analysis takes 3 mW per data bank and 2 mW per syndrome macro,
   28 mW for the ten macros, from the specification's limits.
-* The standard-cell power has not been measured.
+* On the workload at TT, sign-off measured 86.2 mW on the final netlist of
+  run 13: 65.8 mW in the ten macros (from their typical views) and about
+  20 mW in the standard cells, 6.8 mW of it in the clock tree (estimates).
+  The static drop from it was 10.9% on VDD and 11.4% on VSS, worst at the
+  syndrome macros, well over the 3% limit: the grid over the macros needs
+  work before the block can be handed off.
 * The framer's 200G configurations leave two instances idle. The
-  specification's idle-power limit (section Idle power) has not been measured
-  yet.
+  specification's idle-power limit (section Idle power) is checked by
+  ``tests/power/run.sh``; its figure is in run record 13.
 
 Hand-off views
 --------------
@@ -160,11 +167,9 @@ against them is an estimate until then.
 Not yet available
 -----------------
 
-* The block is not routed and not signed off. It has no clock tree yet. The
-  floorplan is being resized for ``DECODERS`` = 1, and the only placement so
-  far is of the ``DECODERS`` = 2 build.
-* None of the hand-off views above has been built.
-* The IR drop, the standard-cell power and the idle power have not been
-  measured.
-* The timing figures come from unit synthesis and that placement, with
-  typical-only SRAM models, and are estimates.
+* The block is routed and has been through the whole sign-off run, but it is
+  not signed off: two router shorts, the rx registers' port skew, the IR drop
+  and the ``rtl`` comparison stay open (run record 13).
+* None of the hand-off views above has been built but the GDS, the netlist,
+  the SPEF and the chain file, which the flow writes.
+* The timing figures rest on typical-only SRAM models and are estimates.

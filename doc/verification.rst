@@ -71,11 +71,11 @@ test                            what it checks
 Each of these was run once on a bad input and failed: a corrupted expected
 value, a removed reset, a swapped chain entry, and for the power check a
 missing SPEF, a SPEF cut to 20,000 nets, the workload's activity given as the
-idle one, and a limit of 1%. The reset bypass proof fails when given
+idle one, and a limit of 1%. After drivers without a load were taken out of its
+parasitics count (run record 13), it failed again on the final SPEF of run 13
+cut to its first 20,000 nets (20,000 of 50,073 drivers annotated). The reset bypass proof fails when given
 ``test_mode`` at 0 (``tests/reset_bypass/run.sh 0``), where the reset follows the
-synchronizer. The idle power check has run only on a globally
-placed database with estimated wires (idle 2.0% of the workload), not yet on a
-final one.
+synchronizer. The idle power check's figure on the final database is in run record 13.
 
 Mutants
 -------

@@ -26,3 +26,8 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 12_first_full_pass,global route,-8.2,-10.3,8.8,0,not routed,11200
 12_first_full_pass (64 passes allowed),detailed route (stopped in pass 7),,,,,12,
 12_first_full_pass (six passes),detailed route,,,,,12,11200
+13_second_full_pass (placement),placement,1.6,0,-11.4,,not routed,10672
+13_second_full_pass,clock tree,-14.6,-122.2,3.9,,not routed,10989
+13_second_full_pass,global route,-24.4,-67.4,9.0,0,not routed,11216
+13_second_full_pass,detailed route and fill,-37.3,-252.3,3.0,,3,11216
+13_second_full_pass (threshold ECO),final,5.7,0,3.0,,3,11216

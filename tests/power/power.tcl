@@ -76,19 +76,31 @@ proc unannotated_drivers {report} {
         set name [string trim $line]
         if {$name eq "" || [string match Found* $name]} continue
         incr listed
-        set object [get_pins -quiet $name]
-        if {$object eq ""} {
-            set object [get_ports -quiet $name]
+        set net NULL
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        } else {
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$bterm eq "NULL"} {
+                incr missing
+                continue
+            }
+            set net [$bterm getNet]
         }
-        if {$object eq ""} {
-            incr missing
-            continue
+        if {$net eq "NULL"} continue
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
         }
-        set net [get_nets -quiet -of_objects $object]
-        if {$net eq ""} continue
-        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $loads] + [llength $ports] > 0} {
+        if {$pin eq "" && [llength [$net getBTerms]] == 1} {
+            # The driver is the input port itself.
+            incr loads -1
+        }
+        if {$loads > 0} {
             incr missing
         }
     }
