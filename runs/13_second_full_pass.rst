@@ -137,3 +137,75 @@ and it was stopped. The same router on the same database with no change and no
 incremental global route ended its first pass at 533 violations, so the
 incremental global route in a fresh session is the likely cause. ``make eco``
 stays in the Makefile but out of ``make signoff``.
+
+Sign-off
+--------
+
+The whole sign-off run (signoff 1.6d, ``signoff run signoff/fec_decoder.toml
+-D variant=vt13 -j 10 --record``, in the run's clone with this commit's pending
+list) judged the database after the threshold ECO in both modes at SS, TT and
+FF. Passed: lock, design, bench, coverage, mutants, gatesim (20 of 20: every
+bench run on the final netlist from three random starts and from all ones),
+size, equiv, structure, crossings, placement, macros, grid, drc, corners,
+parasitics, slack (42 of 42), electrical (13 of 13), constrained, exceptions,
+power and goals. Open, each with its row in ``signoff/pending``:
+
+* routing and lvs: the router's two shorts, ``_16367_`` to ``net6622`` on M2 at
+  (8.01, 39.34) um and ``net6173`` to VSS on M3 at (97.58, 103.68) um.
+* clocks: port skew at SS of 83.5 ps against 44.45 ps, ``u_rx_unit.port_valid``
+  at 413 ps against the clk port registers' mean of 330 ps, 132 of 291 port
+  registers over (2 at TT and FF). The rx registers sit about 80 ps behind the
+  tx registers in this tree; run 12's tree had them 9 ps apart.
+* ir: static drop 10.92% on VDD and 11.35% on VSS against 3%, worst at the two
+  syndrome macros. Sign-off's power check put 86.2 mW on the workload at TT,
+  65.8 mW of it in the ten macros from their typical views; which macro power
+  the drop analysis took was not read from its report.
+* sdc: the scan ports' func budget, which the specification's limits do not
+  give.
+* rtl: 2,729 of 9,192 registers and 24 syndrome-macro inputs (read address,
+  read enable and the low write-data bits) not proved equal to the RTL; 295 RTL
+  registers found no partner, among them ``u_packer.read_row[0]``, which the
+  final netlist holds under that name. The same check gave 2,730 on run 12's
+  netlist and 2,728 with its SRAM clocks mended, while ``equiv`` (final against
+  synthesised) and ``gatesim`` pass; the cause was not found.
+
+The run ended ``SIGNOFF OPEN fec_decoder (not signed off): 22 passed; open:
+rtl, routing, ir, lvs, clocks, sdc``, and wrote ``runs/signoff.csv``: setup
++5.7 ps, hold +3.0 ps (FF, shift), 86.2 mW on the workload at TT, 340,180 um of
+wire.
+
+The same run on the database before the ECO (``base``, ``-j 8``) had setup
+-37.3 ps at SS on 17 endpoints and 78 slew misses, and the same open items
+otherwise; its electrical and slack failures are what the ECO removed.
+
+Own checks on the final database
+--------------------------------
+
+=====================================  =====================================================
+check                                  result on ``vt13/6_final.odb``
+=====================================  =====================================================
+``check_floorplan.py --final``         10 of 10: 59.2% of the core, halves 61.6% and 56.8%,
+                                       50,070 cells, SLVT 7.0%, 1,437 slice flops in 108
+                                       regions, none outside
+``tests/scan/run.sh``                  48 passed: shift through all 16 chains on the final
+                                       netlist
+``tests/power/run.sh``                 idle 1.14 mW, 5.09% of the workload's 22.43 mW
+                                       (standard cells, TT, limit 15%)
+``tests/xcheck/run.sh``                10 passed (RTL, four-state)
+``tests/reset_bypass/run.sh``          2 passed
+=====================================  =====================================================
+
+On the database before the ECO, the idle power check stopped at 841 of 50,914
+drivers without parasitics: 748 clock-tree dummy loads, 64 unused
+syndrome-macro outputs and 29 unread bus inputs, none with a load. The check now
+leaves such drivers out; it still fails on a SPEF cut to its first 20,000 nets.
+
+Next
+----
+
+* Clear the two shorts: a reroute of the two nets, or a new detailed route.
+* Balance the rx registers against the tx registers, and keep
+  ``flow/useful_skew.tcl`` off the port registers and off launching flops whose
+  own paths have less room after global route (purge_mask).
+* Strengthen the grid over the syndrome macros, and feed it from more points.
+* Find the cause of the ``rtl`` failure.

@@ -42,8 +42,8 @@ decoder and 63,780 with two, and the specification takes the value nearest
 | `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two; 10 of 10 on the final netlist from three random starts and from all ones (`gatesim`) | `tests/bench/run.sh`, `tests/bench/run_d2.sh`, runs/13 |
 | RTL coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | `signoff --only mutants`, doc/verification.rst |
-| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | +5.7 ps after the threshold ECO, -37.3 ps before it (estimates) | runs/13 |
-| hold at SS and FF, 8 ps uncertainty | WNS 0 | met: +5.0 ps at SS, +5.7 ps at FF (flow, extracted) | runs/13 |
+| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | +5.7 ps after the threshold ECO (sign-off), -37.3 ps before it (estimates) | runs/13 |
+| hold at SS and FF, 8 ps uncertainty | WNS 0 | met: +3.0 ps (sign-off, worst over modes and corners) | runs/13 |
 | fabric clock setup at SS (2.5 ns) | WNS 0 | met | runs/13 |
 | max slew | 320 ps | met after the ECO; 78 pins up to 337.5 ps before it | runs/13 |
 | outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.30:1), 59.2% of the core when routed | runs/13 |
@@ -53,10 +53,11 @@ decoder and 63,780 with two, and the specification takes the value nearest
 | clock tree | insertion and skew at the port registers | tx 357.7 to 364.8 ps (spread 7.1 ps), AHB 171 to 180 ps at global route; rx registers about 80 ps after the mean of the port registers (sign-off port skew 83.5 ps against 44.45 ps) | runs/13 |
 | global route | no overflow | 0 overflow, 427,665 um | runs/13 |
 | detailed route | no violation | 3 after six passes: two shorts and one recheck marker | runs/13 |
-| static IR drop | 3% per rail | 10.9% VDD, 11.4% VSS, worst at the syndrome macros (estimates) | runs/13 |
-| idle power | at most 15% of full load | see runs/13 (`make check-power`) | runs/13 |
+| static IR drop | 3% per rail | 10.92% VDD, 11.35% VSS, worst at the syndrome macros (estimates) | runs/13 |
+| power on the workload | | 86.2 mW at TT, 65.8 mW of it in the macros (estimates) | runs/13 |
+| idle power | at most 15% of full load | 5.09% (standard cells: idle 1.14 mW, workload 22.43 mW, TT; `make check-power`) | runs/13 |
 | slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | runs/13 |
-| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL; open items in `signoff/pending` | runs/13 |
+| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 22 checks passed; rtl, routing, lvs, ir, clocks and sdc open (`signoff/pending`) | runs/13 |
 
 Timing rests on the kit's typical-only SRAM views (derated by 10%), so every
 timing and power figure is an estimate. What is open stands in
@@ -76,7 +77,7 @@ timing and power figure is an estimate. What is open stands in
 | `scripts/` | the CI driver and the floorplan and layout check |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, verification and integration notes |
-| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts |
+| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts; `runs/signoff.csv` is written by `signoff run ... --record` (run 13) |
 
 ## Tools
 
