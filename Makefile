@@ -88,7 +88,7 @@ report-timing:
 # three hours on 8 threads. The checks after the flow all run, even when one fails.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-run check-final check-final-scan check-power
+.PHONY: signoff signoff-run check-final check-final-scan check-reset-bypass check-power
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -98,16 +98,20 @@ signoff:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory vt-eco
-	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-power
+	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-reset-bypass check-power
 
+# The run's figures go to runs/signoff.csv, and its record check compares them there.
 signoff-run:
-	signoff run signoff/fec_decoder.toml -j $(NUM_CORES)
+	signoff run signoff/fec_decoder.toml -j $(NUM_CORES) --record
 
 check-final:
 	python3 scripts/check_floorplan.py --odb $(FINAL_ODB) --config flow/config.mk --final
 
 check-final-scan:
 	tests/scan/run.sh $(FINAL_ODB) $(RESULTS)/scan_chains.txt
+
+check-reset-bypass:
+	tests/reset_bypass/run.sh
 
 check-power:
 	tests/power/run.sh $(FINAL_ODB) $(RESULTS)/6_final.spef

@@ -27,8 +27,11 @@ export LAYER_PARASITICS_FILE = $(FEC_FLOW)/parasitics.tcl
 
 # SYNTHESIS
 # The stock adder map and the generic ABC pass are left out, for speed at this clock.
+# Registers stay out of memory read ports (-nordff). Merged into the transparent read
+# port of u_packer.queue_slot, read_slot was rebuilt by memory_map as two unnamed flops
+# on the read address, and the rtl check could then pair neither it nor what it feeds.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nordff
 export ABC_AREA = 0
 
 # FLOORPLAN
@@ -65,9 +68,9 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 # The router keeps working on violations that it cannot clear until its 64th pass, at
-# about 8 minutes a pass here. From the fifth pass on only a dozen remained (runs/12), so
-# it stops after six.
-export DETAILED_ROUTE_END_ITERATION = 6
+# about 8 minutes a pass here. From the fifth pass on only a dozen remained (runs/12), and
+# the last three of runs/13 stood from the fourth pass to the sixth, so it stops after eight.
+export DETAILED_ROUTE_END_ITERATION = 8
 # A global route that overflows still writes its database, so that the congestion
 # can be read from it.
 export GENERATE_ARTIFACTS_ON_FAILURE = 1

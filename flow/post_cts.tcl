@@ -113,6 +113,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+source $::env(FEC_FLOW)/port_balance.tcl
+source $::env(FEC_SDC_FILE)
+estimate_parasitics -placement
 source $::env(FEC_FLOW)/useful_skew.tcl
 
 # REPAIR

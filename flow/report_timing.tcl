@@ -22,4 +22,9 @@ foreach corner {slow fast} {
 report_clock_skew
 report_clock_latency
 report_design_area
+
+# PORT REGISTERS
+# After the tree, a port register off the mean by more than the check allows stops the run.
 source $::env(FEC_FLOW)/port_clocks.tcl
+port_input_buffers rx_*
+port_clock_report [expr {$::env(REPORT_STAGE) eq "4_cts"}]

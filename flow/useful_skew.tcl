@@ -2,11 +2,13 @@
 # Gated branches of the tree end 300 to 480 ps after the root, so a short-branch flop can
 # capture from a long-branch one with 100 ps lost. Each flop that misses setup, while
 # every path that it launches has room for the delay, gets one or two delay buffers in
-# front of its clock pin. Flops on one leaf net share them.
+# front of its clock pin. Flops on one leaf net share them. Port registers are never
+# delayed, since the port budgets count from the mean arrival.
 set skew_cell BUFx2_ASAP7_75t_L
-set skew_step 15.0
-set skew_margin 40.0
-set skew_limit 6
+# A BUFx2 stage measured 20 to 24 ps here at the slow corner (runs/14).
+set skew_step 22.0
+set skew_margin 60.0
+set skew_limit 4
 
 estimate_parasitics -placement
 # A later query frees the path ends of an earlier one, so the misses are listed first.
@@ -18,10 +20,11 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
     }
 }
 
+set skew_ports [port_registers]
 set skew_loads [dict create]
 foreach {pin_name deficit} $skew_misses {
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $pin_name]]]/CLK]
-    if {$clock_pin eq ""} continue
+    if {$clock_pin eq "" || [dict exists $skew_ports [get_full_name $clock_pin]]} continue
     set room 1e9
     foreach out [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1] {
         set room [expr {min($room, [get_property $out slack] * 1e12)}]
@@ -38,12 +41,7 @@ foreach {pin_name deficit} $skew_misses {
 set skew_count 0
 dict for {key pins} $skew_loads {
     lassign $key net stages
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set buffer useful_skew_$skew_count
-        insert_buffer -buffer_cell $skew_cell -net $net -load_pins $pins -buffer_name $buffer -net_name ${buffer}_net
-        set net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
-        incr skew_count
-    }
+    set skew_count [insert_clock_delay $net $pins $stages $skew_cell useful_skew $skew_count]
     puts "useful skew: [llength $pins] flops on $net behind $stages buffers"
 }
 puts "useful skew: $skew_count buffers"
