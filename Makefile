@@ -76,6 +76,30 @@ vt-eco:
 	$(ORFS) do-6_report
 	$(ORFS) do-gds
 
+# HAND-OFF VIEWS
+# From the final database into $(RESULTS)/views. Each timing model is written in a session
+# with its corner alone: with both loaded, the fast model took the slow clock-to-output.
+# The asap7 extraction rules hold one process corner, so both SPEF views are the final SPEF.
+VIEWS := $(RESULTS)/views
+
+.PHONY: views
+
+views:
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/fec_decoder.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/fec_decoder_SS.spef
+	cp $(RESULTS)/6_final.spef $(VIEWS)/fec_decoder_FF.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_1_views_block \
+		VIEWS_DIR=$(VIEWS) VIEWS_STEP=block
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_2_views_func \
+		VIEWS_DIR=$(VIEWS) VIEWS_STEP=mode VIEWS_MODE=func VIEWS_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_3_views_shift \
+		VIEWS_DIR=$(VIEWS) VIEWS_STEP=mode VIEWS_MODE=shift VIEWS_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_4_views_SS \
+		VIEWS_DIR=$(VIEWS) VIEWS_STEP=timing CORNERS=slow VIEWS_CORNER=SS VIEWS_SPEF=$(VIEWS)/fec_decoder_SS.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_5_views_FF \
+		VIEWS_DIR=$(VIEWS) VIEWS_STEP=timing CORNERS=fast VIEWS_CORNER=FF VIEWS_SPEF=$(VIEWS)/fec_decoder_FF.spef
+
 REPORT_STAGE ?= 4_cts
 
 report-timing:
@@ -88,7 +112,7 @@ report-timing:
 # three hours on 8 threads. The checks after the flow all run, even when one fails.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-run check-final check-final-scan check-reset-bypass check-power
+.PHONY: signoff signoff-run check-final check-final-scan check-reset-bypass check-power check-views
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -98,7 +122,9 @@ signoff:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory vt-eco
-	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-reset-bypass check-power
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-reset-bypass check-power \
+		check-views
 
 # The run's figures go to runs/signoff.csv, and its record check compares them there.
 signoff-run:
@@ -115,6 +141,9 @@ check-reset-bypass:
 
 check-power:
 	tests/power/run.sh $(FINAL_ODB) $(RESULTS)/6_final.spef
+
+check-views:
+	tests/views/run.sh $(VIEWS)
 
 # CHECKS ON THE PLACED DATABASE
 # CI stops at global placement; after make place, give PLACED_STAGE=3_place.

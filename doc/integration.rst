@@ -37,7 +37,7 @@ south  M5     0.576       ``hresetn``, AHB inputs, ``ahb_hrdata``,       from 12
 =====  =====  ==========  =============================================  ================================
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid,
-1.6 um wide at a pitch of 21.6 um. Signals use M1 to M7 and the grid uses M8
+2.0 um wide, a strap of each rail every 7.2 um. Signals use M1 to M7 and the grid uses M8
 and M9, so the chip should route no signal across the block.
 
 Port timing
@@ -144,19 +144,60 @@ Power
 Hand-off views
 --------------
 
-The Makefile will build these views from the routed database:
+``make views FLOW_VARIANT=...`` builds the views from the final database of a
+variant into ``build/flow/results/asap7/fec_decoder/VARIANT/views``. They are
+never committed.
 
-=======================  ====================================================
-view                     content
-=======================  ====================================================
-GDS                      the layout
-LEF                      the abstract with pins, obstructions and supply pins
-Liberty, SS and FF       the timing model at the slow and fast corners
-netlist                  the scan-inserted gate netlist
-SPEF                     the extracted parasitics
-SDC                      the func and shift constraints
-scan chains              the chain definition file
-=======================  ====================================================
+==============================  ==============================================================
+file                            content
+==============================  ==============================================================
+``fec_decoder.gds``             the layout, a copy of ``6_final.gds``
+``fec_decoder.lef``             the abstract: signal pins on M4 and M5 at the edges, ``VDD``
+                                and ``VSS`` as the M9 straps, M1 to M7 blocked whole, the M8
+                                straps blocked as drawn
+``fec_decoder_SS.lib``,         the func-mode timing model at each corner
+``fec_decoder_FF.lib``
+``fec_decoder.v``               the scan-inserted netlist, without physical cells
+``fec_decoder.scan``            the chain definition file
+``fec_decoder_SS.spef``,        the extracted parasitics at each corner
+``fec_decoder_FF.spef``
+``fec_decoder_func.sdc``,       the block's own constraints of each mode, with the port
+``fec_decoder_shift.sdc``       budgets resolved to the register nearest the mean arrival
+==============================  ==============================================================
+
+* Each timing model is written in a session with its corner alone, from the
+  routed database with the final SPEF and the func constraints. The driving
+  cells of the constraints are left out, because ``write_timing_model`` would
+  count the clock port's driver into every arc. OCV derates are left out by
+  the tool, so the chip applies its own.
+* The models carry the clock tree delay of the block as
+  ``min_clock_tree_path`` and ``max_clock_tree_path``. The chip must time
+  them with propagated clocks: with ideal clocks OpenSTA takes that delay
+  back out of every arc, and setup and hold at the inputs then move by the
+  whole insertion delay.
+* A model holds one clock-to-output, the late one. Hold at the block's
+  outputs is therefore optimistic in the chip by the spread between the late
+  and early paths, up to 242 ps at ``ahb_hrdata`` at SS in run 13, and must be
+  checked flat or with that margin.
+* The kit's extraction rules have one process corner, so both SPEF views are
+  the same extraction.
+* The chain file has the format of ``scan_chains.txt`` from the flow, with a
+  ``hold`` line for each port that shift mode holds (``scan_en`` and
+  ``test_mode`` at 1). Every chain is traced again through the final netlist
+  before it is written, and must match the order that the flow stitched.
+
+``tests/views/run.sh FOLDER`` reads the views back. At each corner it times
+the flat block from the netlist and SPEF views, and a wrapper with one
+instance of the block from the LEF and Liberty views, both against the func
+constraints with the port budgets taken from the ideal clock at the port and
+without drivers or derates. It compares the port lists and directions of the
+LEF and Liberty with the netlist, checks that the supply pins are on M9, and
+compares the worst setup and hold slack of the ``rx_*``, ``tx_*`` and
+``ahb_*`` ports in each direction. Inputs must agree within 5 ps. At outputs
+the model may be up to 25 ps late, since its clock-to-output tables come out
+10 to 22 ps later than flat timing, and no more than 5 ps early. Hold at the
+outputs is printed but not compared. The scan, clock, reset and test ports,
+the shift mode, the GDS and the obstructions are not compared.
 
 The SRAMs are the kit's abstract macros (``fakeram7_128x64`` and
 ``fakeregfile_128x64``). They have no layout, so the GDS holds them as empty
@@ -170,6 +211,6 @@ Not yet available
 * The block is routed and has been through the whole sign-off run, but it is
   not signed off: two router shorts, the rx registers' port skew, the IR drop
   and the ``rtl`` comparison stay open (run record 13).
-* None of the hand-off views above has been built but the GDS, the netlist,
-  the SPEF and the chain file, which the flow writes.
+* The views of run 13 were built and read back from its final database. The
+  block views of a signed-off run are still to come.
 * The timing figures rest on typical-only SRAM models and are estimates.

@@ -549,20 +549,30 @@ and the pitches.
 Signals route on M2 to M7, inside the specification's M1 to M7, and M8 and M9
 carry power only. The power grid is:
 
-=======  ==============================  ==========  ==========
-layer    use                             width (um)  pitch (um)
-=======  ==============================  ==========  ==========
-M1, M2   rails under the rows            0.018       0.54
-M5       straps                          0.12        4.32
-M6       straps                          0.288       8.64
-M7       sparse straps joining M6 to M8  0.544       21.6
-M8, M9   mesh, supply pins on M9         1.6         21.6
-=======  ==============================  ==========  ==========
+=======  =================================  ==========  ==========
+layer    use                                width (um)  pitch (um)
+=======  =================================  ==========  ==========
+M1, M2   rails under the rows               0.018       0.54
+M5       straps, centred on M3 tracks       0.12        2.16
+M6       straps                             0.288       8.64
+M7       straps joining M6 to M8            0.544       5.4
+M8       mesh                               2.0         6.0
+M9       mesh, supply pins                  2.0         7.2
+=======  =================================  ==========  ==========
 
-The M7 straps take about 5% of the M7 tracks. They are there because M6 and M8
-both run east-west on ASAP7, so no via joins them (run record "Power grid: M6
-and M8 need M7 between them"). The macros bring their supply on M4 rails,
-which M5 straps at a pitch of 2.16 um cross and join to M6.
+M6 and M8 both run east-west on ASAP7, so the M7 straps are the only path
+between them (run record "Power grid: M6 and M8 need M7 between them"); they
+take about a fifth of the M7 tracks, where signals use about 3%. M8 and M9
+carry power alone, so their straps are at the deck's largest width of 2.0 um
+with the 1.0 um spacing that such wide edges need. The M9 pitch of 7.2 um puts
+a strap of each rail on every feed point of the block's supply model. Each M5
+strap is centred on an M3 track, so that the via stacks from M2 cover exactly
+three M3 tracks. An off-track stack blocked a fourth track in part and left a
+router short in run record 13.
+
+The macros bring their supply on M4 rails and draw about three quarters of the
+block's current. A macro grid carries it straight up to M8: M5 straps at
+2.16 um across the rails, M6 at 2.16 um and M7 at 4.32 um.
 
 Test and power
 --------------

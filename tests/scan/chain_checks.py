@@ -11,7 +11,7 @@ def read_chains(path):
     with open(path) as source:
         for number, line in enumerate(source, 1):
             fields = line.split()
-            if not fields or fields[0].startswith("#"):
+            if not fields or fields[0].startswith("#") or fields[0] == "hold":
                 continue
             if fields[0] == "chain":
                 index = int(fields[1])
