@@ -54,6 +54,10 @@ ports                            clock  input (ps)      output (ps)     driver  
                                         0 min           0 min
 ``irq``                          hclk                   1250 max,                   8 fF
                                                         0 min
+``scan_in[0:14]``,               clk    300 max, 0 min  300 max, 0 min  BUFx2       8 fF
+``scan_out[0:14]``
+``scan_in[15]``,                 hclk   300 max, 0 min  300 max, 0 min  BUFx2       8 fF
+``scan_out[15]``
 ``clk``, ``hclk``                                                       BUFx4
 ===============================  =====  ==============  ==============  ==========  ======
 

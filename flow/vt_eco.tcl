@@ -3,7 +3,7 @@
 # pin and so needs no routing, only a new final report and GDS:
 # - every data cell on a path that misses setup at SS by the margin,
 # - the driver of every net whose pins are over the slew limit.
-# Clock-tree cells are left alone. Each round reads the final SPEF, once for each corner;
+# Clock-tree cells are left alone but for the port registers' branches (below). Each round reads the final SPEF, once for each corner;
 # the swaps change pin capacitances a little, which the next extraction in the final
 # report takes in. A swap that leaves hold worse than the margin at FF is undone.
 # The routed database before the swaps is kept as 6_1_fill_pre_vt.odb, and a rerun
@@ -146,6 +146,66 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
         puts [format "VT ECO: %d skew buffers of %s swapped (setup %.2f -> %.2f ps)" [llength $names] [$flop getName] $before $after]
     }
 }
+
+# PORT REGISTER CLOCKS
+# The tree is balanced to the port registers with placement parasitics, and routing moves
+# branches by 20 to 30 ps (runs/14). A port register still more than 80% of the allowed
+# offset from the mean at SS or FF gets the buffers of its own branch swapped, one level a
+# round from the leaf up to its clock gate: to SLVT where it is late, to RVT where it is
+# early. A round that takes setup at SS or hold at FF below its margin is undone.
+source $::env(FEC_FLOW)/port_clocks.tcl
+proc vt_port_offsets {} {
+    lassign [port_arrivals [port_registers]] ports means
+    set offsets [dict create]
+    dict for {clock corners} $ports {
+        set limit [expr {0.8 * $::port_tolerance * [get_property [get_clocks $clock] period] * 1e-12}]
+        dict for {corner pins} $corners {
+            set mean [dict get $means $clock $corner]
+            dict for {pin time} $pins {
+                set offset [expr {($time - $mean) / $limit}]
+                if {![dict exists $offsets $pin] || abs($offset) > abs([dict get $offsets $pin])} {
+                    dict set offsets $pin $offset
+                }
+            }
+        }
+    }
+    return $offsets
+}
+
+for {set round 1} {$round <= $rounds} {incr round} {
+    set setup_before [sta::worst_slack -corner slow -max]
+    set hold_before [sta::worst_slack -corner fast -min]
+    set round_swaps {}
+    dict for {pin offset} [vt_port_offsets] {
+        if {abs($offset) <= 1.0} continue
+        set flavor [expr {$offset > 0 ? "SL" : "R"}]
+        set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set buffer [$driver getInst]
+            if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> base current]} break
+            if {$current ne $flavor && ![dict exists $swapped [$buffer getName]]} {
+                dict set swapped [$buffer getName] [[$buffer getMaster] getName]
+                $buffer swapMaster [$db findMaster ${base}_ASAP7_75t_$flavor]
+                lappend round_swaps [$buffer getName]
+                break
+            }
+            set net [[$buffer findITerm A] getNet]
+        }
+    }
+    if {[llength $round_swaps] == 0} break
+    set setup_after [sta::worst_slack -corner slow -max]
+    set hold_after [sta::worst_slack -corner fast -min]
+    if {($setup_after < $setup_margin && $setup_after < $setup_before) || ($hold_after < $hold_margin && $hold_after < $hold_before)} {
+        foreach name $round_swaps { vt_restore $name }
+        puts [format "VT ECO port clocks round %d: %d clock buffers undone (setup %.2f, hold FF %.2f ps)" \
+            $round [llength $round_swaps] $setup_after $hold_after]
+        break
+    }
+    puts "VT ECO port clocks round $round: [llength $round_swaps] clock buffers swapped"
+}
+port_clock_report
 
 vt_report after
 puts "VT ECO: [dict size $swapped] cells swapped to SLVT"
