@@ -31,3 +31,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 13_second_full_pass,global route,-24.4,-67.4,9.0,0,not routed,11216
 13_second_full_pass,detailed route and fill,-37.3,-252.3,3.0,,3,11216
 13_second_full_pass (threshold ECO),final,5.7,0,3.0,,3,11216
+14_closure_run,global route,-0.0,,9.5,0,not routed,
+14_closure_run,detailed route (stopped in pass 2 by a machine stop),,,,,,
