@@ -152,7 +152,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
 # branches by 20 to 30 ps (runs/14). A port register still more than 80% of the allowed
 # offset from the mean at SS or FF gets the buffers of its own branch swapped, one level a
 # round from the leaf up to its clock gate: to SLVT where it is late, to RVT where it is
-# early. A round that takes setup at SS or hold at FF below its margin is undone.
+# early. A swap that takes setup at SS, or hold at SS or FF, below its margin is undone.
 source $::env(FEC_FLOW)/port_clocks.tcl
 proc vt_port_offsets {} {
     lassign [port_arrivals [port_registers]] ports means
@@ -172,10 +172,30 @@ proc vt_port_offsets {} {
     return $offsets
 }
 
-for {set round 1} {$round <= $rounds} {incr round} {
-    set setup_before [sta::worst_slack -corner slow -max]
-    set hold_before [sta::worst_slack -corner fast -min]
-    set round_swaps {}
+# True where the last swaps took setup at SS, or hold at SS or FF, below the margin and
+# below where it stood before them.
+proc vt_port_worse {before} {
+    global setup_margin hold_margin
+    lassign $before setup hold_fast hold_slow
+    set now [list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] \
+                 [sta::worst_slack -corner slow -min]]
+    lassign $now setup_now fast_now slow_now
+    return [expr {($setup_now < $setup_margin && $setup_now < $setup) ||
+                  ($fast_now < $hold_margin && $fast_now < $hold_fast) ||
+                  ($slow_now < $hold_margin && $slow_now < $hold_slow)}]
+}
+proc vt_port_slacks {} {
+    list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]
+}
+
+# A round takes, for each port register still off, the first buffer up its branch that is
+# not yet of the wanted flavor and was not refused before. The round's swaps are kept
+# together if they pass; if not, they are undone and tried one by one.
+set port_refused [dict create]
+set port_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+    set before [vt_port_slacks]
+    set round_swaps [dict create]
     dict for {pin offset} [vt_port_offsets] {
         if {abs($offset) <= 1.0} continue
         set flavor [expr {$offset > 0 ? "SL" : "R"}]
@@ -184,29 +204,50 @@ for {set round 1} {$round <= $rounds} {incr round} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
             set buffer [$driver getInst]
+            set name [$buffer getName]
             if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> base current]} break
-            if {$current ne $flavor && ![dict exists $swapped [$buffer getName]]} {
-                dict set swapped [$buffer getName] [[$buffer getMaster] getName]
-                $buffer swapMaster [$db findMaster ${base}_ASAP7_75t_$flavor]
-                lappend round_swaps [$buffer getName]
+            set twin [$db findMaster ${base}_ASAP7_75t_$flavor]
+            if {$current ne $flavor && ![dict exists $swapped $name] && ![dict exists $port_refused $name]
+                && ![dict exists $round_swaps $name] && $twin ne "NULL"} {
+                dict set round_swaps $name $twin
                 break
             }
             set net [[$buffer findITerm A] getNet]
         }
     }
-    if {[llength $round_swaps] == 0} break
-    set setup_after [sta::worst_slack -corner slow -max]
-    set hold_after [sta::worst_slack -corner fast -min]
-    if {($setup_after < $setup_margin && $setup_after < $setup_before) || ($hold_after < $hold_margin && $hold_after < $hold_before)} {
-        foreach name $round_swaps { vt_restore $name }
-        puts [format "VT ECO port clocks round %d: %d clock buffers undone (setup %.2f, hold FF %.2f ps)" \
-            $round [llength $round_swaps] $setup_after $hold_after]
-        break
+    if {[dict size $round_swaps] == 0} break
+    dict for {name twin} $round_swaps {
+        set buffer [$block findInst $name]
+        dict set swapped $name [[$buffer getMaster] getName]
+        $buffer swapMaster $twin
     }
-    puts "VT ECO port clocks round $round: [llength $round_swaps] clock buffers swapped"
+    if {![vt_port_worse $before]} {
+        incr port_swaps [dict size $round_swaps]
+        puts "VT ECO port clocks round $round: [dict size $round_swaps] clock buffers swapped together"
+        continue
+    }
+    dict for {name twin} $round_swaps { vt_restore $name }
+    set kept 0
+    dict for {name twin} $round_swaps {
+        set before [vt_port_slacks]
+        set buffer [$block findInst $name]
+        dict set swapped $name [[$buffer getMaster] getName]
+        $buffer swapMaster $twin
+        if {[vt_port_worse $before]} {
+            vt_restore $name
+            dict set port_refused $name 1
+        } else {
+            incr kept
+        }
+    }
+    incr port_swaps $kept
+    puts "VT ECO port clocks round $round: $kept of [dict size $round_swaps] clock buffers swapped one by one"
 }
+puts [format "VT ECO port clocks: %d clock buffers swapped, %d refused; setup SS %.2f ps, hold SS %.2f FF %.2f ps" \
+    $port_swaps [dict size $port_refused] [sta::worst_slack -corner slow -max] \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 port_clock_report
 
 vt_report after
-puts "VT ECO: [dict size $swapped] cells swapped to SLVT"
+puts "VT ECO: [dict size $swapped] cells swapped (to SLVT; port registers' clock buffers to SLVT or RVT)"
 orfs_write_db $results/6_1_fill.odb
