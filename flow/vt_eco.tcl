@@ -1,11 +1,15 @@
 # THRESHOLD ECO ON THE ROUTED DATABASE
-# Swaps cells for the SLVT cell of the same function, size and footprint, which moves no
-# pin and so needs no routing, only a new final report and GDS:
-# - every data cell on a path that misses setup at SS by the margin,
-# - the driver of every net whose pins are over the slew limit.
-# Clock-tree cells are left alone but for the port registers' branches (below). Each round reads the final SPEF, once for each corner;
-# the swaps change pin capacitances a little, which the next extraction in the final
-# report takes in. A swap that leaves hold worse than the margin at FF is undone.
+# Swaps cells for the cell of another threshold with the same function, size and
+# footprint, which moves no pin and so needs no routing, only a new final report and GDS:
+# - every data cell on a path that misses setup at SS by the margin, to SLVT,
+# - the driver of every net whose pins are over the slew limit, to SLVT,
+# - the useful-skew buffers in front of a flop that still launches a missing path, to SLVT,
+# - the clock buffers of a port register that routing moved off the mean, to SLVT or RVT,
+# - the clock buffers of a register that misses hold from an input port, to SLVT.
+# Other clock-tree cells are left alone. The final SPEF is read once for each corner; the
+# swaps change pin capacitances a little, which the next extraction in the final report
+# takes in. A set of swaps that takes setup at SS, or hold at SS or FF, below its margin
+# (and below where it stood) is undone and tried again one swap at a time.
 # The routed database before the swaps is kept as 6_1_fill_pre_vt.odb, and a rerun
 # starts from it.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -47,39 +51,82 @@ proc vt_twin {inst} {
 }
 
 set swapped [dict create]
-proc vt_swap {inst} {
-    global swapped
-    set twin [vt_twin $inst]
-    if {$twin eq "NULL"} { return 0 }
-    set name [$inst getName]
-    if {![dict exists $swapped $name]} {
-        dict set swapped $name [[$inst getMaster] getName]
-    }
-    # swapMaster, since replace_cell refuses the scan flops, which DONT_USE_CELLS lists so
-    # that synthesis does not pick them.
-    $inst swapMaster $twin
-    return 1
-}
-
 proc vt_restore {name} {
     global swapped block
     [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
     dict unset swapped $name
 }
 
+# {setup at SS, hold at FF, hold at SS} in ps.
+proc vt_slacks {} {
+    list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] \
+        [sta::worst_slack -corner slow -min]
+}
+
+# True where the swaps since `before` took setup at SS, or hold at SS or FF, below its
+# margin and below where it stood.
+proc vt_worse {before} {
+    global setup_margin hold_margin
+    lassign $before setup fast slow
+    lassign [vt_slacks] setup_now fast_now slow_now
+    expr {($setup_now < $setup_margin && $setup_now < $setup) ||
+          ($fast_now < $hold_margin && $fast_now < $fast) ||
+          ($slow_now < $hold_margin && $slow_now < $slow)}
+}
+
+proc vt_apply {name master} {
+    global swapped block
+    set inst [$block findInst $name]
+    if {![dict exists $swapped $name]} {
+        dict set swapped $name [[$inst getMaster] getName]
+    }
+    $inst swapMaster $master
+}
+
+# Swaps a set {instance master} together; where that makes setup or hold worse than the
+# margin, undoes them and tries them one at a time, keeping each that passes. A refused
+# instance is not tried again. Returns the number kept.
+set refused [dict create]
+proc vt_try {label swaps} {
+    global refused
+    if {[dict size $swaps] == 0} { return 0 }
+    set before [vt_slacks]
+    dict for {name master} $swaps { vt_apply $name $master }
+    if {![vt_worse $before]} {
+        puts "VT ECO $label: [dict size $swaps] swaps kept together"
+        return [dict size $swaps]
+    }
+    dict for {name master} $swaps { vt_restore $name }
+    set kept 0
+    dict for {name master} $swaps {
+        set before [vt_slacks]
+        vt_apply $name $master
+        if {[vt_worse $before]} {
+            vt_restore $name
+            dict set refused $name 1
+        } else {
+            incr kept
+        }
+    }
+    puts "VT ECO $label: $kept of [dict size $swaps] swaps kept one by one"
+    return $kept
+}
+
 vt_report before
 for {set round 1} {$round <= $rounds} {incr round} {
-    set count 0
-    set hold_before [sta::worst_slack -corner fast -min]
-    set round_swaps {}
-    # SETUP: every cell on each path that misses at SS
+    set swaps [dict create]
+    # SETUP: every cell on each path that misses at SS by the margin. Names are taken
+    # before any swap, since a swap frees the timer's paths.
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {$setup_margin}] \
                       -group_path_count 400 -endpoint_path_count 3] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
-            if {[vt_swap $inst]} { incr count; lappend round_swaps [$inst getName] }
+            if {$inst eq "NULL"} continue
+            set name [$inst getName]
+            if {[dict exists $swapped $name] || [dict exists $refused $name]} continue
+            set twin [vt_twin $inst]
+            if {$twin ne "NULL"} { dict set swaps $name $twin }
         }
     }
     # SLEW: the driver of each net with a pin over the limit
@@ -92,58 +139,55 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {$net eq ""} continue
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-            if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
-            if {[vt_swap $inst]} { incr count; lappend round_swaps [$inst getName] }
+            if {$inst eq "NULL"} continue
+            set name [$inst getName]
+            if {[dict exists $swapped $name] || [dict exists $refused $name]} continue
+            set twin [vt_twin $inst]
+            if {$twin ne "NULL"} { dict set swaps $name $twin }
         }
     }
-    # HOLD: undo the round if it took hold at FF below the margin
-    set hold_after [sta::worst_slack -corner fast -min]
-    if {$hold_after < $hold_margin && $hold_after < $hold_before} {
-        foreach name $round_swaps {
-            vt_restore $name
-        }
-        puts "VT ECO round $round: $count swaps undone, hold at FF went to [format %.2f $hold_after] ps"
-        break
-    }
-    vt_report "round $round, $count swaps"
-    if {$count == 0} break
+    if {[dict size $swaps] == 0} break
+    set kept [vt_try "round $round" $swaps]
+    vt_report "round $round, $kept swaps"
+    if {$kept == 0} break
 }
+
 # USEFUL SKEW
 # Where a path still misses, the delay buffers that flow/useful_skew.tcl put in front of its
 # launching flop are swapped to SLVT, which takes some of their delay off. That moves the
 # flop's capture edge too, so the swap stays only if the worst setup slack improves and
-# hold at FF keeps the margin.
+# hold keeps the margin. The launching flops are named before any swap.
+set launchers {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    set flop [sta::sta_to_db_inst [get_cells -of_objects $start]]
-    if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} continue
-    set net [[$flop findITerm CLK] getNet]
-    set chain {}
+    set flop [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+    if {$flop ne "NULL" && [$flop findITerm CLK] ne "NULL" && [$flop getName] ni $launchers} {
+        lappend launchers [$flop getName]
+    }
+}
+foreach flop_name $launchers {
+    set net [[[$block findInst $flop_name] findITerm CLK] getNet]
+    set swaps [dict create]
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match useful_skew_* [[$driver getInst] getName]]} break
-        lappend chain [$driver getInst]
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {[llength $chain] == 0} continue
-    set before [sta::worst_slack -corner slow -max]
-    set names {}
-    foreach buffer $chain {
-        set name [$buffer getName]
-        if {[dict exists $swapped $name]} continue
-        if {[regexp {^(.*)_ASAP7_75t_(R|L)$} [[$buffer getMaster] getName] -> base]} {
-            dict set swapped $name [[$buffer getMaster] getName]
-            $buffer swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-            lappend names $name
+        set buffer [$driver getInst]
+        if {![dict exists $swapped [$buffer getName]] &&
+            [regexp {^(.*)_ASAP7_75t_(R|L)$} [[$buffer getMaster] getName] -> base]} {
+            dict set swaps [$buffer getName] [$db findMaster ${base}_ASAP7_75t_SL]
         }
+        set net [[$buffer findITerm A] getNet]
     }
-    set after [sta::worst_slack -corner slow -max]
-    set hold [sta::worst_slack -corner fast -min]
-    if {$after <= $before || $hold < $hold_margin} {
-        foreach name $names { vt_restore $name }
-        puts [format "VT ECO: %d skew buffers of %s kept (setup %.2f -> %.2f, hold FF %.2f ps)" [llength $names] [$flop getName] $before $after $hold]
+    if {[dict size $swaps] == 0} continue
+    set before [vt_slacks]
+    dict for {name master} $swaps { vt_apply $name $master }
+    lassign [vt_slacks] after hold_fast hold_slow
+    if {$after <= [lindex $before 0] || [vt_worse $before]} {
+        dict for {name master} $swaps { vt_restore $name }
+        puts [format "VT ECO: %d skew buffers of %s kept (setup %.2f -> %.2f, hold FF %.2f SS %.2f ps)" \
+            [dict size $swaps] $flop_name [lindex $before 0] $after $hold_fast $hold_slow]
     } else {
-        puts [format "VT ECO: %d skew buffers of %s swapped (setup %.2f -> %.2f ps)" [llength $names] [$flop getName] $before $after]
+        puts [format "VT ECO: %d skew buffers of %s swapped (setup %.2f -> %.2f ps)" \
+            [dict size $swaps] $flop_name [lindex $before 0] $after]
     }
 }
 
@@ -172,30 +216,9 @@ proc vt_port_offsets {} {
     return $offsets
 }
 
-# True where the last swaps took setup at SS, or hold at SS or FF, below the margin and
-# below where it stood before them.
-proc vt_port_worse {before} {
-    global setup_margin hold_margin
-    lassign $before setup hold_fast hold_slow
-    set now [list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] \
-                 [sta::worst_slack -corner slow -min]]
-    lassign $now setup_now fast_now slow_now
-    return [expr {($setup_now < $setup_margin && $setup_now < $setup) ||
-                  ($fast_now < $hold_margin && $fast_now < $hold_fast) ||
-                  ($slow_now < $hold_margin && $slow_now < $hold_slow)}]
-}
-proc vt_port_slacks {} {
-    list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]
-}
-
-# A round takes, for each port register still off, the first buffer up its branch that is
-# not yet of the wanted flavor and was not refused before. The round's swaps are kept
-# together if they pass; if not, they are undone and tried one by one.
-set port_refused [dict create]
 set port_swaps 0
 for {set round 1} {$round <= 6} {incr round} {
-    set before [vt_port_slacks]
-    set round_swaps [dict create]
+    set swaps [dict create]
     dict for {pin offset} [vt_port_offsets] {
         if {abs($offset) <= 1.0} continue
         set flavor [expr {$offset > 0 ? "SL" : "R"}]
@@ -207,45 +230,55 @@ for {set round 1} {$round <= 6} {incr round} {
             set name [$buffer getName]
             if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> base current]} break
             set twin [$db findMaster ${base}_ASAP7_75t_$flavor]
-            if {$current ne $flavor && ![dict exists $swapped $name] && ![dict exists $port_refused $name]
-                && ![dict exists $round_swaps $name] && $twin ne "NULL"} {
-                dict set round_swaps $name $twin
+            if {$current ne $flavor && ![dict exists $swapped $name] && ![dict exists $refused $name]
+                && ![dict exists $swaps $name] && $twin ne "NULL"} {
+                dict set swaps $name $twin
                 break
             }
             set net [[$buffer findITerm A] getNet]
         }
     }
-    if {[dict size $round_swaps] == 0} break
-    dict for {name twin} $round_swaps {
-        set buffer [$block findInst $name]
-        dict set swapped $name [[$buffer getMaster] getName]
-        $buffer swapMaster $twin
-    }
-    if {![vt_port_worse $before]} {
-        incr port_swaps [dict size $round_swaps]
-        puts "VT ECO port clocks round $round: [dict size $round_swaps] clock buffers swapped together"
-        continue
-    }
-    dict for {name twin} $round_swaps { vt_restore $name }
-    set kept 0
-    dict for {name twin} $round_swaps {
-        set before [vt_port_slacks]
-        set buffer [$block findInst $name]
-        dict set swapped $name [[$buffer getMaster] getName]
-        $buffer swapMaster $twin
-        if {[vt_port_worse $before]} {
-            vt_restore $name
-            dict set port_refused $name 1
-        } else {
-            incr kept
+    if {[dict size $swaps] == 0} break
+    incr port_swaps [vt_try "port clocks round $round" $swaps]
+}
+puts [format "VT ECO port clocks: %d clock buffers swapped, %d cells refused in all; setup SS %.2f ps, hold SS %.2f FF %.2f ps" \
+    $port_swaps [dict size $refused] [sta::worst_slack -corner slow -max] \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+# HOLD FROM INPUT PORTS
+# A register that misses hold from a data or scan input, whose path has only the input
+# buffer and the hold buffers on it, is clocked earlier instead: the first buffer of its
+# own branch that is not SLVT yet is swapped to SLVT, one level a round. The scan enable
+# and test mode are left out, since both modes hold them at a constant.
+for {set round 1} {$round <= 3} {incr round} {
+    set swaps [dict create]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                          -group_path_count 100 -endpoint_path_count 1] {
+            set start [get_property $path startpoint]
+            if {![get_property $start is_port]} continue
+            if {[get_full_name $start] in {scan_en test_mode}} continue
+            set flop [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+            if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} continue
+            set net [[$flop findITerm CLK] getNet]
+            while {$net ne "NULL"} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set buffer [$driver getInst]
+                set name [$buffer getName]
+                if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> base current]} break
+                if {$current ne "SL" && ![dict exists $refused $name]} {
+                    dict set swaps $name [$db findMaster ${base}_ASAP7_75t_SL]
+                    break
+                }
+                set net [[$buffer findITerm A] getNet]
+            }
         }
     }
-    incr port_swaps $kept
-    puts "VT ECO port clocks round $round: $kept of [dict size $round_swaps] clock buffers swapped one by one"
+    if {[dict size $swaps] == 0} break
+    vt_try "input hold round $round" $swaps
 }
-puts [format "VT ECO port clocks: %d clock buffers swapped, %d refused; setup SS %.2f ps, hold SS %.2f FF %.2f ps" \
-    $port_swaps [dict size $port_refused] [sta::worst_slack -corner slow -max] \
-    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+vt_report "input hold"
+
 port_clock_report
 
 vt_report after
