@@ -68,10 +68,13 @@ finish:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# Swaps cells on the paths that still miss setup, and the drivers of nets over the slew
-# limit, for their SLVT twins on the filled database (flow/vt_eco.tcl): no pin moves, so
-# only the final report and the GDS are made again.
+# First drops the router's patches that touch the supply grid (flow/route_touch.tcl), then
+# swaps cells on the paths that still miss setup, the drivers of nets over the slew limit
+# and the clock buffers of port registers off the mean for their twins of another
+# threshold on the filled database (flow/vt_eco.tcl): no pin moves, so only the final
+# report and the GDS are made again.
 vt-eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_touch.tcl RUN_LOG_NAME_STEM=6_0_route_touch
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=6_0_vt_eco
 	$(ORFS) do-6_report
 	$(ORFS) do-gds
