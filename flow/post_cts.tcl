@@ -105,6 +105,11 @@ foreach {iterm root} $::sram_clock_pins {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName] ($sram_mode)"
 }
 
+# REGISTERS ON TRUNK NETS (flow/clock_slew.tcl)
+source $::env(FEC_FLOW)/clock_slew.tcl
+estimate_parasitics -placement
+clock_slew_move
+
 # PORT BUDGETS
 # The port delays refer to the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

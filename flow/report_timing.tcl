@@ -28,3 +28,8 @@ report_design_area
 source $::env(FEC_FLOW)/port_clocks.tcl
 port_input_buffers rx_*
 port_clock_report [expr {$::env(REPORT_STAGE) eq "4_cts"}]
+
+# CLOCK SLEW AT THE REGISTERS
+# After the tree, a clock pin over the limit stops the run.
+source $::env(FEC_FLOW)/clock_slew.tcl
+clock_slew_report [expr {$::env(REPORT_STAGE) eq "4_cts"}]

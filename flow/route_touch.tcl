@@ -160,6 +160,19 @@ proc touch_parse {name chunk} {
     return [list $layer $points $end]
 }
 
+proc touch_is_patch {statement} {
+    lassign $statement layer points end
+    expr {[lindex $end 0] eq "rect" && [llength $points] == 1 && [lindex $points 0] ne "taper"}
+}
+
+proc touch_box {statement} {
+    lassign $statement layer points end
+    lassign [lindex $points 0] x y
+    lassign [lrange $end 1 4] dx1 dy1 dx2 dy2
+    list [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+        [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]
+}
+
 proc touch_encode {net statements} {
     global tech block
     set wire [$net getWire]
@@ -189,27 +202,31 @@ proc touch_encode {net statements} {
 # PATCHES ON THE SUPPLY
 set dropped 0
 set changed {}
+set lost_of [dict create]
 dict for {name text} $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "route_touch: net $name of the DEF is not in the database" }
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[string first " RECT " $text] < 0} continue
     set statements [touch_statements $name $text]
+    # Patches that touch the supply, and then every other patch on the same layer and
+    # point, which together extend the same line end.
+    set ends {}
+    foreach statement $statements {
+        lassign $statement layer points end
+        if {[touch_is_patch $statement] && [touch_supply $layer {*}[touch_box $statement]]} {
+            lappend ends [list $layer [lindex $points 0]]
+        }
+    }
     set kept {}
     set lost {}
     foreach statement $statements {
         lassign $statement layer points end
-        if {[lindex $end 0] eq "rect" && [llength $points] == 1 && [lindex $points 0] ne "taper"} {
-            lassign [lindex $points 0] x y
-            lassign [lrange $end 1 4] dx1 dy1 dx2 dy2
-            set box [list [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
-                         [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
-            if {[touch_supply $layer {*}$box]} {
-                lappend lost $statement
-                puts [format "route touch: net %s, patch on %s at (%.3f %.3f) to (%.3f %.3f) um touches the supply grid, dropped" \
-                    $name $layer {*}[lmap v $box {expr {$v / 1000.0}}]]
-                continue
-            }
+        if {[touch_is_patch $statement] && [list $layer [lindex $points 0]] in $ends} {
+            lappend lost $statement
+            puts [format "route touch: net %s, patch on %s at (%.3f %.3f) to (%.3f %.3f) um, on a line end that touches the supply grid, dropped" \
+                $name $layer {*}[lmap v [touch_box $statement] {expr {$v / 1000.0}}]]
+            continue
         }
         lappend kept $statement
     }
@@ -218,6 +235,7 @@ dict for {name text} $nets {
         error "route_touch: net $name has a non-default rule, which this script does not write"
     }
     touch_encode $net $kept
+    dict set lost_of $name $lost
     incr dropped [llength $lost]
     lappend changed $name
 }
@@ -248,19 +266,35 @@ if {[llength $changed] > 0} {
         set after [touch_statements $name [dict get $again $name]]
         set expected {}
         foreach statement $before {
-            if {[lindex $statement 2 0] eq "rect" && [llength [lindex $statement 1]] == 1 && [lindex $statement 1 0] ne "taper"} {
-                lassign [lindex $statement 1 0] x y
-                lassign [lrange [lindex $statement 2] 1 4] dx1 dy1 dx2 dy2
-                if {[touch_supply [lindex $statement 0] [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
-                         [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]} continue
-            }
-            lappend expected $statement
+            if {$statement ni [dict get $lost_of $name]} { lappend expected $statement }
         }
         if {[lsort $after] ne [lsort $expected]} {
             error "route_touch: the new wire of $name differs from its kept statements"
         }
     }
     puts "route touch: [llength $changed] wires written anew and read back"
+
+    # DESIGN RULES around each new wire, by the router's own checker
+    set dbu [$block getDbUnitsPerMicron]
+    foreach name $changed {
+        set xs {}
+        set ys {}
+        foreach statement [touch_statements $name [dict get $again $name]] {
+            foreach point [lindex $statement 1] {
+                if {$point eq "taper"} continue
+                lappend xs [lindex $point 0]
+                lappend ys [lindex $point 1]
+            }
+        }
+        set area [list [expr {[tcl::mathfunc::min {*}$xs] - $dbu}] [expr {[tcl::mathfunc::min {*}$ys] - $dbu}] \
+                      [expr {[tcl::mathfunc::max {*}$xs] + $dbu}] [expr {[tcl::mathfunc::max {*}$ys] + $dbu}]]
+        drt::check_drc -box $area -output_file $results/route_touch_drc.rpt -marker_name route_touch
+        set markers [[$block findMarkerCategory route_touch] getMarkerCount]
+        if {$markers > 0} {
+            error "route_touch: $markers design-rule markers around the new wire of $name ($results/route_touch_drc.rpt)"
+        }
+        puts "route touch: no design-rule marker around $name"
+    }
 }
 puts "route touch: $dropped patches dropped from [llength $changed] nets"
 if {[llength $changed] > 0} {
