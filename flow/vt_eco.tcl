@@ -5,7 +5,9 @@
 # - the driver of every net whose pins are over the slew limit, to SLVT,
 # - the useful-skew buffers in front of a flop that still launches a missing path, to SLVT,
 # - the clock buffers of a port register that routing moved off the mean, to SLVT or RVT,
-# - the clock buffers of a register that misses hold from an input port, to SLVT.
+# - the clock buffers of a register that misses hold from an input port, to SLVT,
+# - on a path from rst_n that misses hold in shift mode, the cell that drives the register
+#   alone, to a slower threshold, or else the register's clock buffers, to SLVT.
 # Other clock-tree cells are left alone. The final SPEF is read once for each corner; the
 # swaps change pin capacitances a little, which the next extraction in the final report
 # takes in. A set of swaps that takes setup at SS, or hold at SS or FF, below its margin
@@ -278,6 +280,121 @@ for {set round 1} {$round <= 3} {incr round} {
     vt_try "input hold round $round" $swaps
 }
 vt_report "input hold"
+
+# RESET HOLD IN SHIFT MODE
+# In shift mode test_mode routes rst_n through the reset bypass to the registers'
+# synchronous resets, and the sign-off times that hold from the mean clock arrival at each
+# corner. The flow's SDC drops all hold from rst_n, as func mode allows, so these paths
+# get no hold repair (runs/15: -15.08 ps at SS into a register behind useful-skew buffers).
+# Here rst_n gets the core inputs' minimum delay and its hold is timed again, but for the
+# synchronizer's clear pins. The sign-off reads one corner a session and so takes as its
+# reference the register nearest that corner's mean; this session reads both and takes
+# one register for both. A path therefore counts as missing below the hold margin plus,
+# at each corner, how much later this session's reference is clocked (early) than the
+# sign-off's would be, plus 1% of the mean arrival for the difference in extraction. On
+# run 15's database this session read -14.78 ps at SS and -0.62 ps at FF on the two paths
+# that the sign-off read at -15.08 and -0.57 ps. The cell that drives the register's D pin
+# alone is swapped to a slower threshold (SLVT to LVT, LVT to RVT) first; where there is
+# none, the first buffer of the register's clock branch goes to SLVT.
+unset_path_exceptions -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.first_stage*/RESETN u_reset_sync.second_stage*/RESETN}]
+set reset_reference [at_mean_arrival clk]
+set_input_delay {*}$reset_reference -min 0 [get_ports rst_n]
+
+proc vt_early {pin corner} {
+    set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
+    return [dict get $found [list clk $corner rise]]
+}
+set reset_margins [dict create]
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set own_reference [lindex $reset_reference end]
+dict for {corner mean} $clock_means {
+    set nearest ""
+    set nearest_off 1.0
+    dict for {pin corners} $clock_pins {
+        set off [expr {abs([dict get $corners $corner] - $mean)}]
+        if {$off < $nearest_off} {
+            set nearest $pin
+            set nearest_off $off
+        }
+    }
+    set later [expr {([vt_early $own_reference $corner] - [vt_early $nearest $corner]) * 1e12}]
+    set margin [expr {$hold_margin + max(0.0, $later) + 0.01 * $mean * 1e12}]
+    dict set reset_margins $corner $margin
+    puts [format "VT ECO reset hold: at %s the reference %s is clocked %.1f ps after %s, margin %.1f ps" \
+        $corner [sta::get_full_name $own_reference] $later [sta::get_full_name $nearest] $margin]
+}
+
+proc vt_slower {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} { return NULL }
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base flavour]} { return NULL }
+    if {[string match ICG* $base] || [string match SDF* $base]} { return NULL }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} { return NULL }
+    return $twin
+}
+
+proc vt_reset_misses {} {
+    global reset_margins
+    set misses {}
+    dict for {corner margin} $reset_margins {
+        foreach path [find_timing_paths -from [get_ports rst_n] -path_delay min -corner $corner \
+                          -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+            lappend misses [list $corner [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+    }
+    return $misses
+}
+
+set reset_before [vt_reset_misses]
+puts "VT ECO reset hold: [llength $reset_before] paths from rst_n under the margins"
+foreach miss $reset_before {
+    puts [format "VT ECO reset hold: before, %s at %s %.2f ps" [lindex $miss 1] [lindex $miss 0] [lindex $miss 2]]
+}
+for {set round 1} {$round <= 6} {incr round} {
+    set misses [vt_reset_misses]
+    if {[llength $misses] == 0} break
+    set swaps [dict create]
+    foreach miss $misses {
+        lassign $miss corner pin slack
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        set count 0
+        foreach load [$net getITerms] { if {[$load isInputSignal]} { incr count } }
+        set chosen ""
+        if {$driver ne "NULL" && $count == 1} {
+            set cell [$driver getInst]
+            if {![dict exists $refused [$cell getName]]} {
+                set twin [vt_slower $cell]
+                if {$twin ne "NULL"} { set chosen [list [$cell getName] $twin] }
+            }
+        }
+        if {$chosen eq ""} {
+            set flop [$iterm getInst]
+            set clock_net [[$flop findITerm CLK] getNet]
+            while {$clock_net ne "NULL"} {
+                set clock_driver [$clock_net getFirstOutput]
+                if {$clock_driver eq "NULL"} break
+                set buffer [$clock_driver getInst]
+                if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> base current]} break
+                if {$current ne "SL" && ![dict exists $refused [$buffer getName]]} {
+                    set chosen [list [$buffer getName] [$db findMaster ${base}_ASAP7_75t_SL]]
+                    break
+                }
+                set clock_net [[$buffer findITerm A] getNet]
+            }
+        }
+        if {$chosen ne ""} { dict set swaps {*}$chosen }
+    }
+    if {[dict size $swaps] == 0} break
+    if {[vt_try "reset hold round $round" $swaps] == 0} break
+}
+foreach miss [vt_reset_misses] {
+    puts [format "VT ECO reset hold: %s at %s %.2f ps, under its margin" [lindex $miss 1] [lindex $miss 0] [lindex $miss 2]]
+}
+vt_report "reset hold"
 
 port_clock_report
 
