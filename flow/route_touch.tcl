@@ -199,49 +199,116 @@ proc touch_encode {net statements} {
     $encoder end
 }
 
+# DESIGN RULES around a net's wire, by the router's own checker: the number of markers.
+set checks 0
+proc touch_markers {name statements} {
+    global block results checks
+    set dbu [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach statement $statements {
+        foreach point [lindex $statement 1] {
+            if {$point eq "taper"} continue
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+        }
+    }
+    set area [list [expr {[tcl::mathfunc::min {*}$xs] - $dbu}] [expr {[tcl::mathfunc::min {*}$ys] - $dbu}] \
+                  [expr {[tcl::mathfunc::max {*}$xs] + $dbu}] [expr {[tcl::mathfunc::max {*}$ys] + $dbu}]]
+    incr checks
+    drt::check_drc -box $area -output_file $results/route_touch_drc.rpt -marker_name route_touch_$checks
+    return [[$block findMarkerCategory route_touch_$checks] getMarkerCount]
+}
+
+# A patch clipped along its layer's direction to keep 40 nm (M4's corner spacing, the
+# largest of the signal layers') from a supply box; empty if nothing is left.
+proc touch_clip {statement supply_box} {
+    global tech
+    lassign $statement layer points end
+    lassign [lindex $points 0] x y
+    lassign [touch_box $statement] x1 y1 x2 y2
+    lassign $supply_box a b c d
+    set gap 40
+    if {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"} {
+        if {($x1 + $x2) > ($a + $c)} { set x1 [expr {max($x1, $c + $gap)}] } else { set x2 [expr {min($x2, $a - $gap)}] }
+    } else {
+        if {($y1 + $y2) > ($b + $d)} { set y1 [expr {max($y1, $d + $gap)}] } else { set y2 [expr {min($y2, $b - $gap)}] }
+    }
+    if {$x1 >= $x2 || $y1 >= $y2} { return {} }
+    return [list $layer $points [list rect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]]
+}
+
+# The supply box that a patch touches, or {}.
+proc touch_supply_box {layer x1 y1 x2 y2} {
+    global supply bucket
+    for {set column [expr {$x1 / $bucket}]} {$column <= $x2 / $bucket} {incr column} {
+        if {![dict exists $supply [list $layer $column]]} continue
+        foreach box [dict get $supply [list $layer $column]] {
+            lassign $box a b c d
+            if {$x1 <= $c && $a <= $x2 && $y1 <= $d && $b <= $y2} { return $box }
+        }
+    }
+    return {}
+}
+
 # PATCHES ON THE SUPPLY
+# Every patch of a line end that touches the supply is dropped. The router's rule checker
+# then looks at each changed net; it reads the design once, at its first call, so all nets
+# are changed first. A net with a marker around it gets its routing back and is reported.
+# On run 15's one case this left a corner-spacing marker to a neighbour, as did dropping
+# the touching patch alone or clipping the others back by 40 nm (two markers each), each
+# tried in a session of its own.
 set dropped 0
 set changed {}
-set lost_of [dict create]
+set unfixed {}
+set kept_of [dict create]
+set original_of [dict create]
 dict for {name text} $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "route_touch: net $name of the DEF is not in the database" }
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[string first " RECT " $text] < 0} continue
     set statements [touch_statements $name $text]
-    # Patches that touch the supply, and then every other patch on the same layer and
-    # point, which together extend the same line end.
-    set ends {}
+    set ends [dict create]
     foreach statement $statements {
-        lassign $statement layer points end
-        if {[touch_is_patch $statement] && [touch_supply $layer {*}[touch_box $statement]]} {
-            lappend ends [list $layer [lindex $points 0]]
-        }
+        if {![touch_is_patch $statement]} continue
+        set box [touch_supply_box [lindex $statement 0] {*}[touch_box $statement]]
+        if {$box eq ""} continue
+        dict set ends [list [lindex $statement 0] [lindex $statement 1 0]] $box
+        puts [format "route touch: net %s, patch on %s at (%.3f %.3f) to (%.3f %.3f) um touches the supply grid" \
+            $name [lindex $statement 0] {*}[lmap v [touch_box $statement] {expr {$v / 1000.0}}]]
     }
-    set kept {}
-    set lost {}
-    foreach statement $statements {
-        lassign $statement layer points end
-        if {[touch_is_patch $statement] && [list $layer [lindex $points 0]] in $ends} {
-            lappend lost $statement
-            puts [format "route touch: net %s, patch on %s at (%.3f %.3f) to (%.3f %.3f) um, on a line end that touches the supply grid, dropped" \
-                $name $layer {*}[lmap v [touch_box $statement] {expr {$v / 1000.0}}]]
-            continue
-        }
-        lappend kept $statement
-    }
-    if {[llength $lost] == 0} continue
+    if {[dict size $ends] == 0} continue
     if {[$net getNonDefaultRule] ne "NULL"} {
         error "route_touch: net $name has a non-default rule, which this script does not write"
     }
+    set kept {}
+    foreach statement $statements {
+        if {[touch_is_patch $statement] && [dict exists $ends [list [lindex $statement 0] [lindex $statement 1 0]]]} continue
+        lappend kept $statement
+    }
     touch_encode $net $kept
-    dict set lost_of $name $lost
-    incr dropped [llength $lost]
+    dict set kept_of $name $kept
+    dict set original_of $name $statements
     lappend changed $name
 }
+foreach name $changed {
+    set markers [touch_markers $name [dict get $kept_of $name]]
+    puts "route touch: net $name, the line end's patches dropped: $markers rule markers around it"
+    if {$markers > 0} {
+        touch_encode [$block findNet $name] [dict get $original_of $name]
+        dict set kept_of $name [dict get $original_of $name]
+        lappend unfixed $name
+        puts "route touch: net $name left as routed, with its patch on the supply"
+    } else {
+        incr dropped [expr {[llength [dict get $original_of $name]] - [llength [dict get $kept_of $name]]}]
+    }
+}
+set changed [lmap name $changed { expr {$name in $unfixed ? [continue] : $name} }]
 
-# READ BACK: the new wires give the kept statements again.
-if {[llength $changed] > 0} {
+# READ BACK: the new wires give the chosen statements again.
+set written [concat $changed $unfixed]
+if {[llength $written] > 0} {
     write_def $def_file
     set source [open $def_file]
     set again [dict create]
@@ -252,7 +319,7 @@ if {[llength $changed] > 0} {
         if {[regexp {^END NETS} $line]} break
         if {$section ne "nets"} continue
         if {[regexp {^\s*- (\S+)} $line -> next]} {
-            set name [expr {$next in $changed ? $next : ""}]
+            set name [expr {$next in $written ? $next : ""}]
             set text ""
         }
         if {$name eq ""} continue
@@ -261,42 +328,14 @@ if {[llength $changed] > 0} {
     }
     close $source
     file delete $def_file
-    foreach name $changed {
-        set before [touch_statements $name [dict get $nets $name]]
-        set after [touch_statements $name [dict get $again $name]]
-        set expected {}
-        foreach statement $before {
-            if {$statement ni [dict get $lost_of $name]} { lappend expected $statement }
-        }
-        if {[lsort $after] ne [lsort $expected]} {
-            error "route_touch: the new wire of $name differs from its kept statements"
+    foreach name $written {
+        if {[lsort [touch_statements $name [dict get $again $name]]] ne [lsort [dict get $kept_of $name]]} {
+            error "route_touch: the new wire of $name differs from the statements written"
         }
     }
-    puts "route touch: [llength $changed] wires written anew and read back"
-
-    # DESIGN RULES around each new wire, by the router's own checker
-    set dbu [$block getDbUnitsPerMicron]
-    foreach name $changed {
-        set xs {}
-        set ys {}
-        foreach statement [touch_statements $name [dict get $again $name]] {
-            foreach point [lindex $statement 1] {
-                if {$point eq "taper"} continue
-                lappend xs [lindex $point 0]
-                lappend ys [lindex $point 1]
-            }
-        }
-        set area [list [expr {[tcl::mathfunc::min {*}$xs] - $dbu}] [expr {[tcl::mathfunc::min {*}$ys] - $dbu}] \
-                      [expr {[tcl::mathfunc::max {*}$xs] + $dbu}] [expr {[tcl::mathfunc::max {*}$ys] + $dbu}]]
-        drt::check_drc -box $area -output_file $results/route_touch_drc.rpt -marker_name route_touch
-        set markers [[$block findMarkerCategory route_touch] getMarkerCount]
-        if {$markers > 0} {
-            error "route_touch: $markers design-rule markers around the new wire of $name ($results/route_touch_drc.rpt)"
-        }
-        puts "route touch: no design-rule marker around $name"
-    }
+    puts "route touch: [llength $written] wires written anew and read back"
 }
-puts "route touch: $dropped patches dropped from [llength $changed] nets"
-if {[llength $changed] > 0} {
+puts "route touch: [llength $changed] nets repaired ($dropped patches dropped), [llength $unfixed] left as routed"
+if {[llength $written] > 0} {
     write_db $results/6_1_fill_pre_vt.odb
 }
