@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 # FLOW
-.PHONY: synth floorplan global-place place check-place place-image clean-flow
+.PHONY: synth floorplan global-place place check-place place-image routed-image clean-flow
 
 synth:
 	$(ORFS) synth
@@ -33,6 +33,10 @@ place:
 
 check-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
+
+# The routed layout for the README, from the final GDS (800 pixels wide).
+routed-image:
+	$(PYTHON_EXE) flow/gds_image.py $(RESULTS)/6_final.gds runs/routed.png 800
 
 place-image:
 	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/3_place.odb $(RESULTS)/3_place.def > $(RESULTS)/write_def.tcl

@@ -6,6 +6,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 gds, png = sys.argv[1], sys.argv[2]
+# Optional width in pixels; the height keeps the 1600 x 1240 proportion.
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 
 # ASAP7 metal and via layers, GDS numbers as in the kit's layer map
 METALS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
@@ -31,5 +33,5 @@ for name, number in METALS.items():
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1600, 1240)
+view.save_image(png, width, width * 1240 // 1600)
 print(f"wrote {png}")
