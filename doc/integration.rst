@@ -9,9 +9,12 @@ and power the block. The behaviour at the ports and registers is in the
 Greenbrier-FEC interface document, and the derivations are in the
 Greenbrier-FEC specification.
 
-The block is not yet signed off. The outline is fixed at RTL freeze. The
-timing figures come from the global route of the frozen RTL (run record
-"First full pass to GDS"), and they may change until sign-off.
+The outline is fixed at RTL freeze. The block has been through the whole
+sign-off run on the database of the release run (run record "Release run"):
+SIGNOFF OPEN, 27 checks passed, and one goal open, the die area, whose bound
+lies 0.07 um2 under the frozen outline. The figures in this note come from
+that run and rest on the kit's typical-only SRAM views, so they are
+estimates.
 
 Outline and pins
 ----------------
@@ -68,14 +71,25 @@ ports                            clock  input (ps)      output (ps)     driver  
 * Port delays are taken from the mean clock arrival at the block's own
   registers, not from the clock pin. The chip's clock tree must therefore
   balance the aligner and deframer registers to the block's insertion delay,
-  which the Liberty views give. At global route of run 13 that delay was
-  357.7 to 364.8 ps at the tx registers and 171 to 180 ps at the AHB
-  registers, at SS (estimates). The rx registers came out about 80 ps later
-  than the mean of the port registers in that tree (sign-off's port skew:
-  ``u_rx_unit.port_valid`` at 413 ps against a mean of 330 ps), which misses
-  the specification's skew limit and stands in the block's open items.
-* ``rst_n`` has no input delay. Its path to the reset synchronizer is bounded
-  to 889 ps without clock latency.
+  which the Liberty views give. On the final database of run 17, with its
+  extracted parasitics, that mean was:
+
+  =====  ===================  ===================  ===============================
+  clock  SS, all registers    FF, all registers    port registers from the mean
+  =====  ===================  ===================  ===============================
+  clk    360.4 ps             213.7 ps             -31.0 to +32.3 ps (SS),
+                                                   -30.1 to +31.5 ps (FF)
+  hclk   148.5 ps             84.7 ps              -3.7 to +5.0 ps (SS),
+                                                   -1.3 to +1.7 ps (FF)
+  =====  ===================  ===================  ===============================
+
+  The specification allows a port register 5% of the period from the mean
+  (44.45 ps on ``clk``, 125 ps on ``hclk``). These figures come from the
+  flow's own timing, with the typical-only SRAM views (estimates).
+* ``rst_n`` has no input delay in func mode. Its path to the reset
+  synchronizer is bounded to 889 ps without clock latency. In shift mode it
+  passes the reset bypass to the registers' synchronous resets and is timed
+  like the other core inputs, with its hold counted from the mean arrival.
 * In shift mode every port has 2.5 ns in and out. The AHB ports, ``hresetn``,
   ``irq`` and chain 15 are timed against ``hclk`` and the others against
   ``clk``.
@@ -133,17 +147,26 @@ Power
   about 43 um apart, in place of the chip's bumps. In a hierarchy the drops of
   the levels add, so the 3% must be shared between the chip's grid and the
   block, and the block will be checked again against the share that it gets.
-* The IR-drop analysis takes 3 mW per data bank and 2 mW per syndrome macro,
-  28 mW for the ten macros, from the specification's limits.
-* On the workload at TT, sign-off measured 86.2 mW on the final netlist of
-  run 13: 65.8 mW in the ten macros (from their typical views) and about
-  20 mW in the standard cells, 6.8 mW of it in the clock tree (estimates).
-  The static drop from it was 10.9% on VDD and 11.4% on VSS, worst at the
-  syndrome macros, well over the 3% limit: the grid over the macros needs
-  work before the block can be handed off.
-* The framer's 200G configurations leave two instances idle. The
-  specification's idle-power limit (section Idle power) is checked by
-  ``tests/power/run.sh``; its figure is in run record 13.
+* The IR-drop analysis counts each macro at its Liberty power on the
+  workload, at 0.7 V: in run 17 3.17 to 3.18 mW (4.53 to 4.54 mA) for each
+  data bank and 6.20 mW (8.86 mA) for each syndrome macro, 37.80 mW for the
+  ten, at or above the specification's 3 mW
+  per data bank and 2 mW per syndrome macro (a clock pin clocked every cycle
+  costs about 3.0 mW at 1.125 GHz, and a syndrome macro has two). These rest
+  on the kit's typical-only SRAM views and are estimates.
+* On the workload at TT, sign-off measured 58.02 mW on the final netlist of
+  run 17, 37.80 mW of it in the ten macros. The static drop from it was
+  1.14% on VDD and 2.00% on VSS against the 3% limit, with the nine feed
+  points a rail above.
+* The framer's 200G configurations leave two instances idle: ``clk`` and
+  ``hclk`` keep running and ``rx_valid`` stays low. ``tests/power/run.sh`` simulates
+  the final netlist through the bench's ``idle`` test and measures the
+  standard cells' power from the cycle when ``rx_valid`` and ``tx_valid`` have
+  both been low for a block period, against their power while input and
+  output both stream (the ``workload`` test), both at TT with the final
+  parasitics: 1.21 mW idle against 22.22 mW, 5.45%, in run 17, against the
+  specification's limit of 15% (section Idle power). The macros are left out
+  of both figures.
 
 Hand-off views
 --------------
@@ -209,12 +232,13 @@ cells, and their timing is a typical view only. The chip must replace them
 with real memories of the same footprint and pins, and the block's timing
 against them is an estimate until then.
 
-Not yet available
------------------
+Open items
+----------
 
-* The block is routed and has been through the whole sign-off run, but it is
-  not signed off: two router shorts, the rx registers' port skew, the IR drop
-  and the ``rtl`` comparison stay open (run record 13).
-* The views of run 13 were built and read back from its final database. The
-  block views of a signed-off run are still to come.
-* The timing figures rest on typical-only SRAM models and are estimates.
+* The block is not signed off: the sign-off run of run 17 passed every check
+  but the goal on the die area (19,375.07 um2 against at most 19,375 um2),
+  which is 0.07 um2 under the outline that it names. The outline stays as
+  frozen.
+* The views were built and read back from run 17's final database.
+* The timing and power figures rest on typical-only SRAM models and are
+  estimates.

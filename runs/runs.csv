@@ -33,3 +33,9 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 13_second_full_pass (threshold ECO),final,5.7,0,3.0,,3,11216
 14_closure_run,global route,-0.0,,9.5,0,not routed,
 14_closure_run,detailed route (stopped in pass 2 by a machine stop),,,,,,
+15_routed_clean,global route,-0.0,,9.5,0,not routed,
+15_routed_clean,detailed route and fill,-18.05,-143.3,-1.37,,0,11101
+15_routed_clean (threshold ECO f4fdab4),final,8.46,0,-0.60,,0,11101
+17_release_run,global route,-2.2,-2.4,7.3,0,not routed,
+17_release_run,detailed route and fill,-2.88,-3.5,4.18,,0,11103
+17_release_run (threshold ECO),final,3.00,0,3.54,,0,11103

@@ -11,13 +11,18 @@ Tcl and Python hooks.
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The frozen RTL has been taken from an empty
-work area to GDS and through the whole sign-off run in both modes at the slow,
-typical and fast corners (runs/13). Setup, hold and slew are met after a
-threshold ECO; what stays open is listed below and in `signoff/pending`:
-two router shorts, the port skew of the rx registers, static IR drop at the
-syndrome macros, the `rtl` comparison, and the scan ports' func budget, which
-the specification's limits do not give.
+**Release 1.0** (the figures below come from run 17, one `make signoff
+NUM_CORES=12` from an empty work area in a clean clone, whose database is
+that of commit 2e67f7f). The sign-off run ended `SIGNOFF OPEN fec_decoder
+(not signed off): 27 passed; open: goals`, so the design is **not signed
+off**. Every check passed but one goal: `die_area_um2` is 19,375.07 um2
+(158.76 x 122.04 um, the outline fixed at RTL freeze) against a goal of at
+most 19,375 um2, which is 0.07 um2 under the outline that it names. The item
+stands in `signoff/pending`; the die is not cut to meet it. On the same
+database the project's own checks passed: the floorplan and slice check, the
+scan shift simulation through all 16 chains, the four-state reset check, the
+reset bypass proof, the idle power check and the read-back of the hand-off
+views (runs/17).
 
 The block has one level and no hardened partition, so flat timing across a
 hierarchy does not apply: the sign-off run times the whole block flat.
@@ -38,26 +43,28 @@ decoder and 63,780 with two, and the specification takes the value nearest
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| payload on `tx`, 7 of 8 input, 1% SER | at least 110 Gb/s | 110.24 Gb/s | `signoff --only bench`, run `test=workload` |
-| `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two; 10 of 10 on the final netlist from three random starts and from all ones (`gatesim`) | `tests/bench/run.sh`, `tests/bench/run_d2.sh`, runs/13 |
+| payload on `tx`, 7 of 8 input, 1% SER | at least 110 Gb/s | 110.24 Gb/s (`bench_payload_gbps`) | sign-off `bench`, run 17 |
+| `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two (`tests/bench/run.sh`, `tests/bench/run_d2.sh`); 20 of 20 on the final netlist (sign-off `gatesim`) | CI; run 17 |
 | RTL coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | `signoff --only mutants`, doc/verification.rst |
-| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | +5.7 ps after the threshold ECO (sign-off), -37.3 ps before it (estimates) | runs/13 |
-| hold at SS and FF, 8 ps uncertainty | WNS 0 | met: +3.0 ps (sign-off, worst over modes and corners) | runs/13 |
-| fabric clock setup at SS (2.5 ns) | WNS 0 | met | runs/13 |
-| max slew | 320 ps | met after the ECO; 78 pins up to 337.5 ps before it | runs/13 |
-| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.30:1), 59.2% of the core when routed | runs/13 |
-| placed cells | about 50,000 | 50,070 on the final database (taps and fill aside) | runs/13 |
-| SLVT share | at most 35% of cells | 7.0% on the final database | runs/13 |
-| routing layers | M1 to M7 signals, M8 and M9 power | held (`check_floorplan.py --final`) | runs/13 |
-| clock tree | insertion and skew at the port registers | tx 357.7 to 364.8 ps (spread 7.1 ps), AHB 171 to 180 ps at global route; rx registers about 80 ps after the mean of the port registers (sign-off port skew 83.5 ps against 44.45 ps) | runs/13 |
-| global route | no overflow | 0 overflow, 427,665 um | runs/13 |
-| detailed route | no violation | 3 after six passes: two shorts and one recheck marker | runs/13 |
-| static IR drop | 3% per rail | 10.92% VDD, 11.35% VSS, worst at the syndrome macros (estimates) | runs/13 |
-| power on the workload | | 86.2 mW at TT, 65.8 mW of it in the macros (estimates) | runs/13 |
-| idle power | at most 15% of full load | 5.09% (standard cells: idle 1.14 mW, workload 22.43 mW, TT; `make check-power`) | runs/13 |
-| slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | runs/13 |
-| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 22 checks passed; rtl, routing, lvs, ir, clocks and sdc open (`signoff/pending`) | runs/13 |
+| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | +3.0 ps after the threshold ECO (sign-off), -2.88 ps before it | run 17 |
+| hold at SS, TT and FF, both modes, 8 ps uncertainty | WNS 0 | +3.5 ps (sign-off, worst over modes and corners) | run 17 |
+| fabric clock setup at SS (2.5 ns) | WNS 0 | met | run 17 |
+| max slew | 320 ps | met | run 17 |
+| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.301:1), 58.6% of the core when routed | run 17 |
+| die area goal | at most 19,375 um2 | 19,375.07 um2: open, the goal is under the frozen outline (`signoff/pending`) | run 17 |
+| placed cells | about 50,000 | 48,498 standard cells in the threshold count of the final database | run 17 |
+| SLVT share | at most 35% of cells | 7.1% on the final database | run 17 |
+| routing layers | M1 to M7 signals, M8 and M9 power | held (`check_floorplan.py --final`) | run 17 |
+| port skew | port registers within 5% of the period of the mean | `clk` port registers -31.0 to +32.3 ps at SS and -30.1 to +31.5 ps at FF from a mean of 360.4 and 213.7 ps (limit 44.45 ps) | run 17 |
+| clock slew | 60 ps at TT | met (sign-off `clocks`, 16 of 16) | run 17 |
+| global route | no overflow | 0 overflow, 413,490 um | run 17 |
+| detailed route | no violation | 0 after five passes, 327,996 um | run 17 |
+| static IR drop | 3% per rail | 1.14% VDD, 2.00% VSS (estimates) | run 17 |
+| power on the workload | | 58.02 mW at TT, 37.80 mW of it in the macros (estimates) | run 17 |
+| idle power | at most 15% of full load | 5.45%: standard cells idle 1.21 mW against 22.22 mW on the workload, at TT (`make check-power`) | run 17 |
+| slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | run 17 |
+| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, open: goals (`signoff/pending`) | run 17 |
 
 Timing rests on the kit's typical-only SRAM views (derated by 10%), so every
 timing and power figure is an estimate. What is open stands in
@@ -77,7 +84,7 @@ timing and power figure is an estimate. What is open stands in
 | `scripts/` | the CI driver and the floorplan and layout check |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, verification and integration notes |
-| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts; `runs/signoff.csv` is written by `signoff run ... --record` (run 13) |
+| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts; `runs/signoff.csv` is written by `signoff run ... --record` (run 17) |
 
 ## Tools
 
@@ -91,9 +98,10 @@ signoff/fec_decoder.toml` counts as signed off.
 
 ```
 make ci            # the test command: model, unit tests, testbench, sign-off function groups, flow through global placement, early sign-off
-make signoff       # outside CI: clean flow to GDS with the threshold ECO, the whole sign-off run and the own checks (about four hours on 8 to 11 threads)
+make signoff       # outside CI: clean flow to GDS with the threshold ECO, the views, the whole sign-off run and the own checks (about 2.5 hours on 12 threads)
 make place         # synthesis to detailed placement in build/flow
-make cts grt route finish vt-eco   # the later stages, each from the database of the one before
+make cts grt route finish vt-eco views   # the later stages, each from the database of the one before
+make routed-image  # runs/routed.png from the final GDS
 make eco           # repair and reroute on the routed database; not in make signoff (runs/13)
 bash tests/bench/run.sh       # the testbench, DECODERS = 1
 bash tests/bench/run_d2.sh    # the testbench with two decoders
