@@ -49,17 +49,6 @@ foreach net [$block getNets] {
         }
     }
 }
-proc touch_supply {layer x1 y1 x2 y2} {
-    global supply bucket
-    for {set column [expr {$x1 / $bucket}]} {$column <= $x2 / $bucket} {incr column} {
-        if {![dict exists $supply [list $layer $column]]} continue
-        foreach box [dict get $supply [list $layer $column]] {
-            lassign $box a b c d
-            if {$x1 <= $c && $a <= $x2 && $y1 <= $d && $b <= $y2} { return 1 }
-        }
-    }
-    return 0
-}
 
 # ROUTED STATEMENTS OF EACH SIGNAL NET, from the database's DEF
 set def_file $results/route_touch.def
@@ -218,24 +207,6 @@ proc touch_markers {name statements} {
     incr checks
     drt::check_drc -box $area -output_file $results/route_touch_drc.rpt -marker_name route_touch_$checks
     return [[$block findMarkerCategory route_touch_$checks] getMarkerCount]
-}
-
-# A patch clipped along its layer's direction to keep 40 nm (M4's corner spacing, the
-# largest of the signal layers') from a supply box; empty if nothing is left.
-proc touch_clip {statement supply_box} {
-    global tech
-    lassign $statement layer points end
-    lassign [lindex $points 0] x y
-    lassign [touch_box $statement] x1 y1 x2 y2
-    lassign $supply_box a b c d
-    set gap 40
-    if {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"} {
-        if {($x1 + $x2) > ($a + $c)} { set x1 [expr {max($x1, $c + $gap)}] } else { set x2 [expr {min($x2, $a - $gap)}] }
-    } else {
-        if {($y1 + $y2) > ($b + $d)} { set y1 [expr {max($y1, $d + $gap)}] } else { set y2 [expr {min($y2, $b - $gap)}] }
-    }
-    if {$x1 >= $x2 || $y1 >= $y2} { return {} }
-    return [list $layer $points [list rect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]]
 }
 
 # The supply box that a patch touches, or {}.

@@ -114,6 +114,29 @@ proc vt_try {label swaps} {
     return $kept
 }
 
+# The first buffer up a clock branch from net, towards its clock gate, that is not yet of
+# the wanted flavor and that the command prefix accept takes (given the buffer's name), as
+# {name master}; {} once a cell that is no buffer is reached.
+proc vt_branch_buffer {net flavor accept} {
+    global db
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        set name [$buffer getName]
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> base current]} break
+        set twin [$db findMaster ${base}_ASAP7_75t_$flavor]
+        if {$current ne $flavor && $twin ne "NULL" && [{*}$accept $name]} {
+            return [list $name $twin]
+        }
+        set net [[$buffer findITerm A] getNet]
+    }
+    return {}
+}
+proc vt_not_refused {name} {
+    expr {![dict exists $::refused $name]}
+}
+
 vt_report before
 for {set round 1} {$round <= $rounds} {incr round} {
     set swaps [dict create]
@@ -225,20 +248,11 @@ for {set round 1} {$round <= 6} {incr round} {
         if {abs($offset) <= 1.0} continue
         set flavor [expr {$offset > 0 ? "SL" : "R"}]
         set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-        while {$net ne "NULL"} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set buffer [$driver getInst]
-            set name [$buffer getName]
-            if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> base current]} break
-            set twin [$db findMaster ${base}_ASAP7_75t_$flavor]
-            if {$current ne $flavor && ![dict exists $swapped $name] && ![dict exists $refused $name]
-                && ![dict exists $swaps $name] && $twin ne "NULL"} {
-                dict set swaps $name $twin
-                break
-            }
-            set net [[$buffer findITerm A] getNet]
-        }
+        set accept [list apply {{swaps name} {
+            expr {![dict exists $::swapped $name] && ![dict exists $::refused $name] && ![dict exists $swaps $name]}
+        }} $swaps]
+        set chosen [vt_branch_buffer $net $flavor $accept]
+        if {$chosen ne ""} { dict set swaps {*}$chosen }
     }
     if {[dict size $swaps] == 0} break
     incr port_swaps [vt_try "port clocks round $round" $swaps]
@@ -261,19 +275,8 @@ for {set round 1} {$round <= 3} {incr round} {
             if {[get_full_name $start] in {scan_en test_mode}} continue
             set flop [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
             if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} continue
-            set net [[$flop findITerm CLK] getNet]
-            while {$net ne "NULL"} {
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} break
-                set buffer [$driver getInst]
-                set name [$buffer getName]
-                if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> base current]} break
-                if {$current ne "SL" && ![dict exists $refused $name]} {
-                    dict set swaps $name [$db findMaster ${base}_ASAP7_75t_SL]
-                    break
-                }
-                set net [[$buffer findITerm A] getNet]
-            }
+            set chosen [vt_branch_buffer [[$flop findITerm CLK] getNet] SL vt_not_refused]
+            if {$chosen ne ""} { dict set swaps {*}$chosen }
         }
     }
     if {[dict size $swaps] == 0} break
@@ -372,19 +375,7 @@ for {set round 1} {$round <= 6} {incr round} {
             }
         }
         if {$chosen eq ""} {
-            set flop [$iterm getInst]
-            set clock_net [[$flop findITerm CLK] getNet]
-            while {$clock_net ne "NULL"} {
-                set clock_driver [$clock_net getFirstOutput]
-                if {$clock_driver eq "NULL"} break
-                set buffer [$clock_driver getInst]
-                if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> base current]} break
-                if {$current ne "SL" && ![dict exists $refused [$buffer getName]]} {
-                    set chosen [list [$buffer getName] [$db findMaster ${base}_ASAP7_75t_SL]]
-                    break
-                }
-                set clock_net [[$buffer findITerm A] getNet]
-            }
+            set chosen [vt_branch_buffer [[[$iterm getInst] findITerm CLK] getNet] SL vt_not_refused]
         }
         if {$chosen ne ""} { dict set swaps {*}$chosen }
     }
