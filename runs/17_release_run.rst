@@ -107,3 +107,12 @@ views read-back (``tests/views``)      12 of 12
 
 The layout picture ``runs/routed.png`` is drawn from this run's
 ``6_final.gds`` (``make routed-image``).
+
+Later commits
+-------------
+
+Commit cb63bf1 puts the three walks up a clock branch of ``flow/vt_eco.tcl``
+into one procedure and drops two unused procedures from
+``flow/route_touch.tcl``. Both scripts, run again on run 15's database
+before and after, printed the same lines, so a clean run of that commit
+gives this run's database; it was not run again in full.
