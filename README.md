@@ -30,8 +30,9 @@ hierarchy does not apply: the sign-off run times the whole block flat.
 ## RTL freeze
 
 The RTL is frozen. The die outline that 53% utilization gives at 1.3:1 is
-158.76 x 122.04 um (19,375 um2), with a core of 156.60 x 119.88 um, and it can
-join the limits as a goal on `die_area_um2`. A later RTL change needs a reason
+158.76 x 122.04 um (19,375.07 um2), with a core of 156.60 x 119.88 um. The
+limits hold it as a goal on `die_area_um2` of at most 19,375 um2, which is
+0.07 um2 under it (`signoff/pending`). A later RTL change needs a reason
 from a report, a review or a failing test, and a run record (doc/specification.rst,
 section RTL freeze).
 
