@@ -182,8 +182,10 @@ file                            content
 ``fec_decoder.lef``             the abstract: signal pins on M4 and M5 at the edges, ``VDD``
                                 and ``VSS`` as the M9 straps, M1 to M7 blocked whole, the M8
                                 straps blocked as drawn
-``fec_decoder_SS.lib``,         the func-mode timing model at each corner
-``fec_decoder_FF.lib``
+``fec_decoder_SS.lib``,         the func-mode timing model at each corner, with the late
+``fec_decoder_FF.lib``          clock-to-output, read as the max library
+``fec_decoder_SS_min.lib``,     the same model with the early clock-to-output, read as the
+``fec_decoder_FF_min.lib``      min library (``read_liberty -min``)
 ``fec_decoder.v``               the scan-inserted netlist, without physical cells
 ``fec_decoder.scan``            the chain definition file
 ``fec_decoder_SS.spef``,        the extracted parasitics at each corner
@@ -202,10 +204,17 @@ file                            content
   them with propagated clocks: with ideal clocks OpenSTA takes that delay
   back out of every arc, and setup and hold at the inputs then move by the
   whole insertion delay.
-* A model holds one clock-to-output, the late one. Hold at the block's
-  outputs is therefore optimistic in the chip by the spread between the late
-  and early paths, up to 242 ps at ``ahb_hrdata`` at SS in run 13, and must be
-  checked flat or with that margin.
+* ``write_timing_model`` writes the late clock-to-output only, and OpenSTA
+  keeps one arc of a role between two pins, so the early clock-to-output is
+  a second library of the same cell. Its tables hold the early arrival at
+  the port, timed flat at each load of the late table less the model pin's
+  own capacitance (the chip adds it back), without derates like the late
+  arcs, so that the chip's OCV derate applies to both. Between two table
+  loads the arrival has a knee where the driver's own table ends, so each
+  point is lowered by the most that a straight line overshoots the arrivals
+  timed at eighths of the interval, and by 0.5 ps more. Hold at the outputs
+  must be timed with the ``_min`` library: the late model alone was up to
+  239 ps optimistic at ``ahb_hrdata`` (run 17, SS).
 * The kit's extraction rules have one process corner, so both SPEF views are
   the same extraction.
 * The chain file has the format of ``scan_chains.txt`` from the flow, with a
@@ -219,12 +228,15 @@ instance of the block from the LEF and Liberty views, both against the func
 constraints with the port budgets taken from the ideal clock at the port and
 without drivers or derates. It compares the port lists and directions of the
 LEF and Liberty with the netlist, checks that the supply pins are on M9, and
-compares the worst setup and hold slack of the ``rx_*``, ``tx_*`` and
-``ahb_*`` ports in each direction. Inputs must agree within 5 ps. At outputs
-the model may be up to 25 ps late, since its clock-to-output tables come out
-10 to 22 ps later than flat timing, and no more than 5 ps early. Hold at the
-outputs is printed but not compared. The scan, clock, reset and test ports,
-the shift mode, the GDS and the obstructions are not compared.
+compares the worst setup and hold slack of the ``rx_*``, ``tx_*``, ``ahb_*``
+and ``irq`` ports in each direction, with the ``_min`` library read for min
+paths. Inputs must agree within 5 ps. For setup at the outputs the model may
+be up to 25 ps late, since its clock-to-output tables come out 10 to 22 ps
+later than flat timing, and no more than 5 ps early. Output hold through the
+model may be up to 10 ps pessimistic and never optimistic: no port's model
+hold slack may exceed its flat hold slack by more than 0.05 ps, the rounding
+of the reports. The scan, clock, reset and test ports, the shift mode, the
+GDS and the obstructions are not compared.
 
 The SRAMs are the kit's abstract macros (``fakeram7_128x64`` and
 ``fakeregfile_128x64``). They have no layout, so the GDS holds them as empty

@@ -65,6 +65,75 @@ proc views_chain_sinks {net} {
     return $found
 }
 
+# Clocked outputs of a model as {port {capacitance C loads {7 loads}}}, from its rising_edge arcs.
+proc views_output_points {path} {
+    set source [open $path]
+    set text [read $source]
+    close $source
+    set points [dict create]
+    set pin ""
+    set capacitance ""
+    set rising 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set capacitance ""
+            set rising 0
+        }
+        if {[regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> value]} { set capacitance $value }
+        if {[regexp {timing_type : rising_edge;} $line]} { set rising 1 }
+        if {$rising && ![dict exists $points $pin] && [regexp {index_1\("([^"]+)"\)} $line -> values]} {
+            set loads [lmap value [split $values ,] { string trim $value }]
+            if {[llength $loads] != 7 || $capacitance eq ""} {
+                error "views: cannot read the clock-to-output table of $pin"
+            }
+            dict set points $pin [dict create capacitance $capacitance loads $loads]
+        }
+    }
+    if {![dict size $points]} { error "views: no clocked outputs in $path" }
+    return $points
+}
+
+# Writes a copy of the model as library NAME with the cell_rise and cell_fall values of each
+# clocked output's rising_edge arc taken from early {port {rise {7 arrivals} fall {7 arrivals}}}.
+proc views_write_early_model {path target name points early} {
+    set source [open $path]
+    set lines [split [read $source] \n]
+    close $source
+    set kept {}
+    set pin ""
+    set rising 0
+    set table ""
+    set replaced 0
+    set done [dict create]
+    foreach line $lines {
+        if {[regexp {^library \(} $line]} {
+            set line "library ($name) \{"
+        }
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set rising 0 }
+        if {[regexp {^\s*timing\(\) \{} $line]} { set rising 0 }
+        if {[regexp {timing_type : rising_edge;} $line]} { set rising 1 }
+        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+        if {$rising && [dict exists $points $pin] && $table in {cell_rise cell_fall}
+                && [regexp {^(\s*)values\(} $line -> indent]} {
+            set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+            set values [lmap value [dict get $early $pin $edge] { format %.5f $value }]
+            set line "${indent}values(\"[join $values ,]\");"
+            dict set done $pin $edge 1
+            incr replaced
+        }
+        lappend kept $line
+    }
+    dict for {pin point} $points {
+        if {![dict exists $done $pin rise] || ![dict exists $done $pin fall]} {
+            error "views: no clock-to-output table of $pin in $path"
+        }
+    }
+    set stream [open $target w]
+    puts -nonewline $stream [join $kept \n]
+    close $stream
+    puts "views: $target with the early clock-to-output of [dict size $points] outputs ($replaced tables)"
+}
+
 if {$step eq "block"} {
     # ABSTRACT
     # Every routing layer that holds a shape is blocked whole. Above the signal layers only
@@ -208,6 +277,74 @@ if {$step eq "block"} {
     views_read_mode func 1
     # The model carries the whole latency from the clock port.
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $design \
-        $views/${design}_$::env(VIEWS_CORNER).lib
+    set model $views/${design}_$::env(VIEWS_CORNER).lib
+    write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $design $model
+
+    # EARLY CLOCK-TO-OUTPUT
+    # write_timing_model gives each output the late arrival only, and OpenSTA keeps one arc of
+    # a role between two pins. The early arrivals therefore go into a second model of the same
+    # cell, which the parent reads as its min library. Each point of the late arc's table is
+    # timed with the model pin's own capacitance taken off the load, since the parent adds it
+    # back. Derates stay off, as in the tool's own arcs, so the chip's OCV applies to both.
+    unset_timing_derate
+    set points [views_output_points $model]
+    set samples {}
+    for {set index 0} {$index < 6} {incr index} {
+        foreach step {0 0.125 0.25 0.375 0.5 0.625 0.75 0.875} { lappend samples [expr {$index + $step}] }
+    }
+    lappend samples 6
+    set timed [dict create]
+    foreach sample $samples {
+        dict for {name point} $points {
+            set loads [dict get $point loads]
+            set index [expr {int($sample)}]
+            set load [lindex $loads $index]
+            if {$index < 6} {
+                set load [expr {$load + ($sample - $index) * ([lindex $loads [expr {$index + 1}]] - $load)}]
+            }
+            set_load -pin_load [expr {max(0.0, $load - [dict get $point capacitance])}] [get_ports $name]
+        }
+        dict for {name point} $points {
+            set pin [sta::get_port_pin [get_ports $name]]
+            foreach edge {rise fall} {
+                set arrival [get_property $pin arrival_min_$edge]
+                if {![string is double -strict $arrival] || abs($arrival) >= 1e29} {
+                    error "views: no early $edge arrival at $name"
+                }
+                dict set timed $name $edge $sample $arrival
+            }
+        }
+    }
+
+    # Below the smallest load of its table a cell's delay stays flat, so the early arrival has
+    # a knee, and a straight line between two points would overshoot it. Each point is lowered
+    # by the most that either neighbouring line overshoots the arrivals timed between them,
+    # and by 0.5 ps more for the knee's error between two timed loads.
+    set early [dict create]
+    dict for {name point} $points {
+        foreach edge {rise fall} {
+            set arrivals [dict get $timed $name $edge]
+            set overshoot {}
+            for {set index 0} {$index < 6} {incr index} {
+                set low [dict get $arrivals $index]
+                set high [dict get $arrivals [expr {$index + 1}]]
+                set worst 0.0
+                foreach step {0.125 0.25 0.375 0.5 0.625 0.75 0.875} {
+                    set line [expr {$low + $step * ($high - $low)}]
+                    set worst [expr {max($worst, $line - [dict get $arrivals [expr {$index + $step}]])}]
+                }
+                lappend overshoot $worst
+            }
+            set values {}
+            for {set index 0} {$index < 7} {incr index} {
+                set guard 0.0
+                if {$index > 0} { set guard [lindex $overshoot [expr {$index - 1}]] }
+                if {$index < 6} { set guard [expr {max($guard, [lindex $overshoot $index])}] }
+                lappend values [expr {[dict get $arrivals $index] - $guard - 0.5}]
+            }
+            dict set early $name $edge $values
+        }
+    }
+    views_write_early_model $model $views/${design}_$::env(VIEWS_CORNER)_min.lib \
+        ${design}_$::env(VIEWS_CORNER)_min $points $early
 }

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-GROUPS = [("rx_", "rx_*"), ("tx_", "tx_*"), ("ahb_", "ahb_*")]
+GROUPS = [("rx_", "rx_*"), ("tx_", "tx_*"), ("ahb_", "ahb_*"), ("irq", "irq")]
 SUPPLIES = {"VDD", "VSS"}
 
 
@@ -77,6 +77,7 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--tolerance", type=float, default=5.0)
     parser.add_argument("--pessimism", type=float, default=25.0)
+    parser.add_argument("--hold-pessimism", type=float, default=10.0)
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     arguments = parser.parse_args()
 
@@ -102,13 +103,17 @@ def main():
                     if flat_slack is None:
                         continue
                     key = (group, direction, check)
-                    entry = table.setdefault(key, {"ports": 0, "flat": None, "block": None, "worst": 0.0, "port": ""})
+                    entry = table.setdefault(key, {"ports": 0, "flat": None, "block": None, "worst": 0.0, "port": "",
+                                                   "late": None, "late_port": ""})
                     entry["ports"] += 1
                     entry["flat"] = flat_slack if entry["flat"] is None else min(entry["flat"], flat_slack)
                     entry["block"] = block_slack if entry["block"] is None else min(entry["block"], block_slack)
                     if abs(block_slack - flat_slack) >= abs(entry["worst"]):
                         entry["worst"] = block_slack - flat_slack
                         entry["port"] = name
+                    if entry["late"] is None or block_slack - flat_slack > entry["late"]:
+                        entry["late"] = block_slack - flat_slack
+                        entry["late_port"] = name
             for key in sorted(table):
                 rows.append((corner, *key, table[key]))
     except (OSError, ValueError) as error:
@@ -116,26 +121,30 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # The model holds one clock-to-output, the late one, so hold at the outputs is shown only.
+    # Output hold comes from the early model. It may be pessimistic up to its limit, and is
+    # never optimistic: the most optimistic port must not beat flat timing by more than the
+    # rounding of the reports.
     print(f"{'corner':6} {'ports':6} {'dir':6} {'check':5} {'count':>5} {'flat ps':>9} {'model ps':>9} "
           f"{'worst diff':>10}  worst port")
     passed = 0
     for corner, group, direction, check, entry in rows:
-        gated = not (direction == "output" and check == "hold")
-        verdict = "not compared"
-        if gated:
+        if direction == "output" and check == "hold":
+            ok = entry["late"] <= 0.05 and entry["worst"] >= -arguments.hold_pessimism
+            detail = f" (most optimistic {entry['late']:+.1f} ps at {entry['late_port']})"
+        else:
             # A model output that arrives later than flat (lower setup slack) is safe up to
             # the pessimism limit, and the clock-to-output tables land 10 to 22 ps late.
             low = -arguments.pessimism if direction == "output" else -arguments.tolerance
             ok = low <= entry["worst"] <= arguments.tolerance
-            verdict = "ok" if ok else "MISMATCH"
-            if ok:
-                passed += 1
-            else:
-                failures.append(f"{corner} {group} {direction} {check}: model differs by {entry['worst']:.1f} ps"
-                                f" at {entry['port']}")
+            detail = ""
+        verdict = "ok" if ok else "MISMATCH"
+        if ok:
+            passed += 1
+        else:
+            failures.append(f"{corner} {group} {direction} {check}: model differs by {entry['worst']:.1f} ps"
+                            f" at {entry['port']}{detail}")
         print(f"{corner:6} {group:6} {direction:6} {check:5} {entry['ports']:5d} {entry['flat']:9.1f} "
-              f"{entry['block']:9.1f} {entry['worst']:10.1f}  {entry['port']} {verdict}")
+              f"{entry['block']:9.1f} {entry['worst']:10.1f}  {entry['port']} {verdict}{detail}")
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"{passed} passed, {len(failures)} failed")

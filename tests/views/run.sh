@@ -17,7 +17,7 @@ fail() {
 }
 
 for file in fec_decoder.gds fec_decoder.lef fec_decoder.v fec_decoder.scan fec_decoder_func.sdc fec_decoder_shift.sdc \
-  fec_decoder_SS.lib fec_decoder_FF.lib fec_decoder_SS.spef fec_decoder_FF.spef; do
+  fec_decoder_SS.lib fec_decoder_FF.lib fec_decoder_SS_min.lib fec_decoder_FF_min.lib fec_decoder_SS.spef fec_decoder_FF.spef; do
   [ -s "$views/$file" ] || fail "no view $views/$file"
 done
 for tool in openroad sta python3; do

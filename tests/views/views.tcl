@@ -53,7 +53,7 @@ proc read_func_constraints {} {
 proc write_slacks {path ports} {
     set stream [open $path w]
     dict for {name direction} $ports {
-        if {![regexp {^(rx_|tx_|ahb_)} $name]} continue
+        if {![regexp {^(rx_|tx_|ahb_|irq$)} $name]} continue
         set port [get_ports $name]
         set slacks {}
         foreach property {slack_max slack_min} {
@@ -88,10 +88,14 @@ if {$step eq "flat"} {
     read_lef $::env(VIEWS_TECH_LEF)
     read_lef $views/$design.lef
     foreach library $libraries { read_liberty $library }
-    read_liberty $views/${design}_$corner.lib
-    if {![llength [get_libs -quiet ${design}_$corner]]} {
-        set found [lmap library [get_libs -quiet ${design}*] { get_name $library }]
-        error "views: $views/${design}_$corner.lib holds the library '$found', not ${design}_$corner"
+    # The early model serves min paths, as the chip reads it.
+    read_liberty -max $views/${design}_$corner.lib
+    read_liberty -min $views/${design}_${corner}_min.lib
+    foreach library [list ${design}_$corner ${design}_${corner}_min] {
+        if {![llength [get_libs -quiet $library]]} {
+            set found [lmap library [get_libs -quiet ${design}*] { get_name $library }]
+            error "views: the models hold the libraries '$found', not $library"
+        }
     }
 
     # Liberty and LEF ports against the netlist, supplies apart
