@@ -119,7 +119,8 @@ report-timing:
 # three hours on 8 threads. The checks after the flow all run, even when one fails.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-run check-final check-final-scan check-reset-bypass check-power check-views
+.PHONY: signoff signoff-run signoff-eco-run check-final check-final-scan check-xcheck-eco check-reset-bypass check-power \
+	check-views
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -130,12 +131,23 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory vt-eco
 	$(MAKE) --no-print-directory views
+	status=0; \
 	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-reset-bypass check-power \
-		check-views
+		check-views || status=1; \
+	$(MAKE) --no-print-directory counter-eco && $(MAKE) --no-print-directory eco-synth && \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=eco signoff-eco-run eco-unit check-final check-final-scan \
+		check-xcheck-eco check-power check-views || status=1; \
+	exit $$status
 
 # The run's figures go to runs/signoff.csv, and its record check compares them there.
 signoff-run:
 	signoff run signoff/fec_decoder.toml -j $(NUM_CORES) --record
+
+signoff-eco-run:
+	signoff run signoff/fec_decoder_eco.toml -j $(NUM_CORES) --record
+
+check-xcheck-eco: eco-source
+	tests/xcheck/run.sh $(ECO_SOURCE)/rtl/fec_counters.sv
 
 check-final:
 	python3 scripts/check_floorplan.py --odb $(FINAL_ODB) --config flow/config.mk --final
@@ -151,6 +163,66 @@ check-power:
 
 check-views:
 	tests/views/run.sh $(VIEWS)
+
+# FUNCTIONAL ECO
+# The frozen sources stay as they are. The patches in eco/ are applied to a copy of them in
+# build/eco/source, whose synthesis is the reference for the ECO's sign-off.
+ECO_SOURCE := build/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+ECO_VERILOG := $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(ECO_SOURCE)/rtl/%,$(CURDIR)/rtl/fec_gf_pkg.sv \
+	$(filter-out %/fec_gf_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv))))
+BASE_RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/base
+ECO_RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/eco
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: eco-source eco-unit eco-function eco-synth base-final counter-eco
+
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl sim tb $(ECO_SOURCE)/
+	cp -r tests/registers $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+
+eco-unit: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE)/tests/registers lint sim icarus
+
+# The patched RTL against the top-level bench, as CI runs it.
+eco-function: eco-source
+	signoff run signoff/fec_decoder_eco.toml --only design,bench -j $(NUM_CORES) --out build/signoff/eco_function
+
+# The patched RTL's synthesis, the reference of the ECO's equivalence check.
+eco-synth: eco-source
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco_synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+		VERILOG_FILES="$(ECO_VERILOG)" synth
+
+# Release 1.0.1's final database, made by the base flow when it is absent.
+base-final:
+	test -f $(BASE_RESULTS)/6_final.odb || { \
+		$(MAKE) --no-print-directory place FLOW_VARIANT=base && \
+		$(MAKE) --no-print-directory cts FLOW_VARIANT=base && \
+		$(MAKE) --no-print-directory grt FLOW_VARIANT=base && \
+		$(MAKE) --no-print-directory route FLOW_VARIANT=base && \
+		$(MAKE) --no-print-directory finish FLOW_VARIANT=base && \
+		$(MAKE) --no-print-directory vt-eco FLOW_VARIANT=base; }
+
+# The saturating counters on the base's final database (flow/counter_eco.tcl), then the final
+# report, the GDS and the views of the variant eco.
+counter-eco: base-final
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_start.spef
+	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl RUN_LOG_NAME_STEM=6_0_counter_eco
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	$(MAKE) --no-print-directory views FLOW_VARIANT=eco
 
 # CHECKS ON THE PLACED DATABASE
 # CI stops at global placement; after make place, give PLACED_STAGE=3_place.
@@ -175,8 +247,8 @@ early:
 # TESTS
 # The test command of the project: model, unit tests, testbench with both decoder counts, four-state check,
 # the sign-off function groups, the flow through global placement and the early sign-off run.
-CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass signoff_function \
-	global_place check_floorplan early
+CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass eco_unit eco_function \
+	signoff_function global_place check_floorplan early
 
 .PHONY: ci
 

@@ -76,7 +76,10 @@ address  name                  access  domain  function
 =======  ====================  ======  ======  ================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_MASK`` is set.
-Counters are 32 bits and wrap.
+Counters are 32 bits. In releases 1.0 and 1.0.1 they wrap. In release 1.1
+they saturate at 0xFFFF_FFFF: an increment of 2 or 3 that would cross it
+also ends at 0xFFFF_FFFF, and a counter clear still clears them and wins over
+an increment in the same cycle. ``PEAKS`` is the same in all releases.
 
 Core registers are read through a request and acknowledge handshake between
 the domains, so a read of a core register inserts wait states. The value

@@ -19,6 +19,8 @@ STEPS = {
     "decoders_2": ["bash", "tests/bench/run_d2.sh"],
     "xcheck": ["bash", "tests/xcheck/run.sh"],
     "reset_bypass": ["bash", "tests/reset_bypass/run.sh"],
+    "eco_unit": ["make", "eco-unit"],
+    "eco_function": ["make", "eco-function"],
     "signoff_function": ["signoff", "run", "signoff/fec_decoder.toml", "--only", "lock,design,bench,coverage,mutants",
                          "-j", "8", "--out", "build/signoff/function"],
     "global_place": ["make", "global-place"],
