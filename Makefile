@@ -210,8 +210,9 @@ base-final:
 		$(MAKE) --no-print-directory finish FLOW_VARIANT=base && \
 		$(MAKE) --no-print-directory vt-eco FLOW_VARIANT=base; }
 
-# The saturating counters on the base's final database (flow/counter_eco.tcl), then the final
-# report, the GDS and the views of the variant eco.
+# The saturating counters on the base's final database (flow/counter_eco.tcl and
+# flow/counter_eco_route.tcl), then the final report, the threshold ECO only where the
+# report shows a setup, hold or slew miss, the GDS and the views of the variant eco.
 counter-eco: base-final
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
@@ -220,7 +221,12 @@ counter-eco: base-final
 	cp $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_start.spef
 	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl RUN_LOG_NAME_STEM=6_0_counter_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco_route.tcl RUN_LOG_NAME_STEM=6_0_counter_eco_route
 	$(ECO_ORFS) do-6_report
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		sys.exit(0 if min(report["finish__timing__setup__ws"], report["finish__timing__hold__ws"]) >= 0 \
+		and report["finish__timing__drv__max_slew"] == 0 else 1)' $(WORK_HOME)/logs/asap7/fec_decoder/eco/6_report.json \
+		|| $(MAKE) --no-print-directory vt-eco FLOW_VARIANT=eco
 	$(ECO_ORFS) do-gds
 	$(MAKE) --no-print-directory views FLOW_VARIANT=eco
 
