@@ -115,8 +115,9 @@ report-timing:
 
 # SIGN-OFF
 # The whole flow from an empty work area to GDS, the sign-off run in both modes at both
-# corners, and the own checks on the final database. It runs outside CI and takes about
-# three hours on 8 threads. The checks after the flow all run, even when one fails.
+# corners, and the own checks on the final database; then the counter ECO on that database
+# with its own sign-off run and checks. It runs outside CI and takes about three hours on 12
+# threads. The checks after the flow all run, even when one fails.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-run signoff-eco-run check-final check-final-scan check-xcheck-eco check-reset-bypass check-power \

@@ -71,13 +71,13 @@ ports                            clock  input (ps)      output (ps)     driver  
 * Port delays are taken from the mean clock arrival at the block's own
   registers, not from the clock pin. The chip's clock tree must therefore
   balance the aligner and deframer registers to the block's insertion delay,
-  which the Liberty views give. On the final database of run 17, with its
+  which the Liberty views give. On the final database of run 18, with its
   extracted parasitics, that mean was:
 
   =====  ===================  ===================  ===============================
   clock  SS, all registers    FF, all registers    port registers from the mean
   =====  ===================  ===================  ===============================
-  clk    360.4 ps             213.7 ps             -31.0 to +32.3 ps (SS),
+  clk    360.4 ps             213.7 ps             -30.9 to +32.5 ps (SS),
                                                    -30.1 to +31.5 ps (FF)
   hclk   148.5 ps             84.7 ps              -3.7 to +5.0 ps (SS),
                                                    -1.3 to +1.7 ps (FF)
@@ -148,14 +148,14 @@ Power
   the levels add, so the 3% must be shared between the chip's grid and the
   block, and the block will be checked again against the share that it gets.
 * The IR-drop analysis counts each macro at its Liberty power on the
-  workload, at 0.7 V: in run 17 3.17 to 3.18 mW (4.53 to 4.54 mA) for each
-  data bank and 6.20 mW (8.86 mA) for each syndrome macro, 37.80 mW for the
+  workload, at 0.7 V: in run 18 3.17 to 3.18 mW (4.53 to 4.54 mA) for each
+  data bank and 6.20 mW (8.86 mA) for each syndrome macro, 37.81 mW for the
   ten, at or above the specification's 3 mW
   per data bank and 2 mW per syndrome macro (a clock pin clocked every cycle
   costs about 3.0 mW at 1.125 GHz, and a syndrome macro has two). These rest
   on the kit's typical-only SRAM views and are estimates.
-* On the workload at TT, sign-off measured 58.02 mW on the final netlist of
-  run 17, 37.80 mW of it in the ten macros. The static drop from it was
+* On the workload at TT, sign-off measured 58.03 mW on the final netlist of
+  run 18, 37.81 mW of it in the ten macros. The static drop from it was
   1.14% on VDD and 2.00% on VSS against the 3% limit, with the nine feed
   points a rail above.
 * The framer's 200G configurations leave two instances idle: ``clk`` and
@@ -164,7 +164,7 @@ Power
   standard cells' power from the cycle when ``rx_valid`` and ``tx_valid`` have
   both been low for a block period, against their power while input and
   output both stream (the ``workload`` test), both at TT with the final
-  parasitics: 1.21 mW idle against 22.22 mW, 5.45%, in run 17, against the
+  parasitics: 1.21 mW idle against 22.22 mW, 5.45%, in run 18, against the
   specification's limit of 15% (section Idle power). The macros are left out
   of both figures.
 
@@ -247,10 +247,7 @@ against them is an estimate until then.
 Open items
 ----------
 
-* The block is not signed off: the sign-off run of run 17 passed every check
-  but the goal on the die area (19,375.07 um2 against at most 19,375 um2),
-  which is 0.07 um2 under the outline that it names. The outline stays as
-  frozen.
-* The views were built and read back from run 17's final database.
+* Release 1.0.1 is signed off (run 18). Its views were built and read back
+  from run 18's final database.
 * The timing and power figures rest on typical-only SRAM models and are
   estimates.

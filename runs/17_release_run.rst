@@ -33,12 +33,15 @@ threads took 56 minutes and ended at zero in its fifth pass, with
 =====  ==========
 pass   violations
 =====  ==========
-0      21,973
-1      3,713
-2      2,954
-3      121
+0      15,474
+1      3,275
+2      2,738
+3      117
 4      0
 =====  ==========
+
+(An earlier version of this table gave run 15's passes; these are from this
+run's ``5_2_route.log``.)
 
 ``flow/route_touch.tcl`` found no router patch on the supply grid.
 

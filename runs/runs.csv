@@ -39,3 +39,6 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 17_release_run,global route,-2.2,-2.4,7.3,0,not routed,
 17_release_run,detailed route and fill,-2.88,-3.5,4.18,,0,11103
 17_release_run (threshold ECO),final,3.00,0,3.54,,0,11103
+18_release_1_0_1,global route,-2.2,-2.4,7.3,0,not routed,
+18_release_1_0_1,detailed route and fill,-4.95,-21.5,3.92,,0,11103
+18_release_1_0_1 (threshold ECO),final,3.82,0,3.58,,0,11103

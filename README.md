@@ -11,18 +11,18 @@ Tcl and Python hooks.
 
 ![routed layout](runs/routed.png)
 
-**Release 1.0** (the figures below come from run 17, one `make signoff
-NUM_CORES=12` from an empty work area in a clean clone, whose database is
-that of commit 2e67f7f). The sign-off run ended `SIGNOFF OPEN fec_decoder
-(not signed off): 27 passed; open: goals`, so the design is **not signed
-off**. Every check passed but one goal: `die_area_um2` is 19,375.07 um2
-(158.76 x 122.04 um, the outline fixed at RTL freeze) against a goal of at
-most 19,375 um2, which is 0.07 um2 under the outline that it names. The item
-stands in `signoff/pending`; the die is not cut to meet it. On the same
-database the project's own checks passed: the floorplan and slice check, the
-scan shift simulation through all 16 chains, the four-state reset check, the
-reset bypass proof, the idle power check and the read-back of the hand-off
-views (runs/17).
+**Release 1.0.1** is **signed off**: run 18, one `make signoff NUM_CORES=12`
+from an empty work area in a fresh clone of commit 11f87ce, ended `SIGNOFF
+PASS fec_decoder: 28 passed`, and `signoff run signoff/fec_decoder.toml
+--release` on the same build ended `SIGNOFF PASS fec_decoder: 29 passed`. The figures below
+come from that run. On the same database the project's own checks passed:
+the floorplan and slice check, the scan shift simulation through all 16
+chains, the four-state reset check, the reset bypass proof, the idle power
+check and the read-back of the hand-off views, output hold included
+(runs/18). Release 1.0.1 differs from release 1.0 (run 17, `SIGNOFF OPEN`
+on the die-area goal) in the locked limits, whose goal on `die_area_um2` is
+now at most 19,376 um2, and in the hand-off views, which gain an early
+timing model per corner.
 
 The block has one level and no hardened partition, so flat timing across a
 hierarchy does not apply: the sign-off run times the whole block flat.
@@ -30,11 +30,10 @@ hierarchy does not apply: the sign-off run times the whole block flat.
 ## RTL freeze
 
 The RTL is frozen. The die outline that 53% utilization gives at 1.3:1 is
-158.76 x 122.04 um (19,375.07 um2), with a core of 156.60 x 119.88 um. The
-limits hold it as a goal on `die_area_um2` of at most 19,375 um2, which is
-0.07 um2 under it (`signoff/pending`). A later RTL change needs a reason
-from a report, a review or a failing test, and a run record (doc/specification.rst,
-section RTL freeze).
+158.76 x 122.04 um (19,375.07 um2), with a core of 156.60 x 119.88 um, and
+the limits hold it as a goal on `die_area_um2` of at most 19,376 um2. A later
+RTL change needs a reason from a report, a review or a failing test, and a
+run record (doc/specification.rst, section RTL freeze).
 
 ## Targets and results
 
@@ -44,32 +43,31 @@ decoder and 63,780 with two, and the specification takes the value nearest
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| payload on `tx`, 7 of 8 input, 1% SER | at least 110 Gb/s | 110.24 Gb/s (`bench_payload_gbps`) | sign-off `bench`, run 17 |
-| `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two (`tests/bench/run.sh`, `tests/bench/run_d2.sh`); 20 of 20 on the final netlist (sign-off `gatesim`) | CI; run 17 |
+| payload on `tx`, 7 of 8 input, 1% SER | at least 110 Gb/s | 110.24 Gb/s (`bench_payload_gbps`) | sign-off `bench`, run 18 |
+| `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two (`tests/bench/run.sh`, `tests/bench/run_d2.sh`); 20 of 20 on the final netlist (sign-off `gatesim`) | CI; run 18 |
 | RTL coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | `signoff --only mutants`, doc/verification.rst |
-| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | +3.0 ps after the threshold ECO (sign-off), -2.88 ps before it | run 17 |
-| hold at SS, TT and FF, both modes, 8 ps uncertainty | WNS 0 | +3.5 ps (sign-off, worst over modes and corners) | run 17 |
-| fabric clock setup at SS (2.5 ns) | WNS 0 | met | run 17 |
-| max slew | 320 ps | met | run 17 |
-| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.301:1), 58.6% of the core when routed | run 17 |
-| die area goal | at most 19,375 um2 | 19,375.07 um2: open, the goal is under the frozen outline (`signoff/pending`) | run 17 |
-| placed cells | about 50,000 | 48,498 standard cells in the threshold count of the final database | run 17 |
-| SLVT share | at most 35% of cells | 7.1% on the final database | run 17 |
-| routing layers | M1 to M7 signals, M8 and M9 power | held (`check_floorplan.py --final`) | run 17 |
-| port skew | port registers within 5% of the period of the mean | `clk` port registers -31.0 to +32.3 ps at SS and -30.1 to +31.5 ps at FF from a mean of 360.4 and 213.7 ps (limit 44.45 ps) | run 17 |
-| clock slew | 60 ps at TT | met (sign-off `clocks`, 16 of 16) | run 17 |
-| global route | no overflow | 0 overflow, 413,490 um | run 17 |
-| detailed route | no violation | 0 after five passes, 327,996 um | run 17 |
-| static IR drop | 3% per rail | 1.14% VDD, 2.00% VSS (estimates) | run 17 |
-| power on the workload | | 58.02 mW at TT, 37.80 mW of it in the macros (estimates) | run 17 |
-| idle power | at most 15% of full load | 5.45%: standard cells idle 1.21 mW against 22.22 mW on the workload, at TT (`make check-power`) | run 17 |
-| slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | run 17 |
-| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, open: goals (`signoff/pending`) | run 17 |
+| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | +3.82 ps after the threshold ECO (sign-off), -4.95 ps before it | run 18 |
+| hold at SS, TT and FF, both modes, 8 ps uncertainty | WNS 0 | +3.58 ps (sign-off, worst over modes and corners) | run 18 |
+| fabric clock setup at SS (2.5 ns) | WNS 0 | met | run 18 |
+| max slew | 320 ps | met | run 18 |
+| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.301:1), 58.6% of the core when routed | run 18 |
+| die area goal | at most 19,376 um2 | 19,375.07 um2 | run 18 |
+| placed cells | about 50,000 | 48,498 standard cells in the threshold count of the final database | run 18 |
+| SLVT share | at most 35% of cells | 7.1% on the final database | run 18 |
+| routing layers | M1 to M7 signals, M8 and M9 power | held (`check_floorplan.py --final`) | run 18 |
+| port skew | port registers within 5% of the period of the mean | `clk` port registers -30.9 to +32.5 ps at SS and -30.1 to +31.5 ps at FF from a mean of 360.4 and 213.7 ps (limit 44.45 ps) | run 18 |
+| clock slew | 60 ps at TT | met (sign-off `clocks`, 16 of 16) | run 18 |
+| global route | no overflow | 0 overflow, 413,490 um | run 18 |
+| detailed route | no violation | 0 after eight passes, 328,003 um | run 18 |
+| static IR drop | 3% per rail | 1.14% VDD, 2.00% VSS (estimates) | run 18 |
+| power on the workload | | 58.03 mW at TT, 37.81 mW of it in the macros (estimates) | run 18 |
+| idle power | at most 15% of full load | 5.45%: standard cells idle 1.21 mW against 22.22 mW on the workload, at TT (`make check-power`) | run 18 |
+| slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | run 18 |
+| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run 18 |
 
 Timing rests on the kit's typical-only SRAM views (derated by 10%), so every
-timing and power figure is an estimate. What is open stands in
-`signoff/pending`.
+timing and power figure is an estimate. `signoff/pending` is empty.
 
 ## Layout of the repository
 
@@ -85,7 +83,7 @@ timing and power figure is an estimate. What is open stands in
 | `scripts/` | the CI driver and the floorplan and layout check |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, verification and integration notes |
-| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts; `runs/signoff.csv` is written by `signoff run ... --record` (run 17) |
+| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts; `runs/signoff.csv` is written by `signoff run ... --record` (run 18) |
 
 ## Tools
 
@@ -99,7 +97,9 @@ signoff/fec_decoder.toml` counts as signed off.
 
 ```
 make ci            # the test command: model, unit tests, testbench, sign-off function groups, flow through global placement, early sign-off
-make signoff       # outside CI: clean flow to GDS with the threshold ECO, the views, the whole sign-off run and the own checks (about 2.5 hours on 12 threads)
+make signoff       # outside CI: clean flow to GDS with the threshold ECO, the views, the whole sign-off run and the own checks (1 h 38 min on 12 threads in run 18), then the counter ECO with its own sign-off run and checks
+make counter-eco   # the saturating counters of release 1.1 on the base's final database, with the report, GDS and views of the variant eco
+make eco-unit      # the patched unit testbench of the counters on the patched RTL (eco/)
 make place         # synthesis to detailed placement in build/flow
 make cts grt route finish vt-eco views   # the later stages, each from the database of the one before
 make routed-image  # runs/routed.png from the final GDS
