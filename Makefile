@@ -223,6 +223,7 @@ counter-eco: base-final
 	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl RUN_LOG_NAME_STEM=6_0_counter_eco
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco_route.tcl RUN_LOG_NAME_STEM=6_0_counter_eco_route
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco_names.tcl RUN_LOG_NAME_STEM=6_0_counter_eco_names
 	$(ECO_ORFS) do-6_report
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 		sys.exit(0 if min(report["finish__timing__setup__ws"], report["finish__timing__hold__ws"]) >= 0 \
