@@ -49,6 +49,10 @@ test                            what it checks
 ``tests/control/run.sh``        sweep control and packer for both ``DECODERS``
 ``tests/registers/``            register block and counters with asynchronous
                                 clocks
+``make eco-unit``               the same testbench with ``eco/`` applied: each
+                                counter deposited below all ones, increments of
+                                1 to 3 to and across it, a clear at all ones
+                                and a clear meeting an increment (release 1.1)
 ``tests/xcheck/run.sh``         four-state Icarus run, no control output unknown
                                 after reset with the lane idle
 ``tests/reset_bypass/run.sh``   SAT proof in Yosys that with ``test_mode`` at 1

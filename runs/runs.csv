@@ -42,3 +42,6 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 18_release_1_0_1,global route,-2.2,-2.4,7.3,0,not routed,
 18_release_1_0_1,detailed route and fill,-4.95,-21.5,3.92,,0,11103
 18_release_1_0_1 (threshold ECO),final,3.82,0,3.58,,0,11103
+19_counter_eco (base),final,3.82,0,3.58,,0,11103
+19_counter_eco (ECO),detailed route and fill,-51.81,-287.0,3.58,,461,11133
+19_counter_eco (ECO threshold ECO),final,-24.26,-44.3,3.58,,461,11133

@@ -24,6 +24,18 @@ on the die-area goal) in the locked limits, whose goal on `die_area_um2` is
 now at most 19,376 um2, and in the hand-off views, which gain an early
 timing model per corner.
 
+**Release 1.1** (saturating core counters, made as an ECO on release
+1.0.1's final database) is **not released**. In run 19 the ECO stage placed
+its 312 cells without moving a start cell, but its sign-off run ended
+`SIGNOFF FAIL fec_decoder_eco: 23 passed; failed: equiv, frozen, routing,
+lvs, slack, goals`: the incremental route left 8 shorts beside the counters,
+the counters' adder paths missed setup by 24.26 ps at SS after the threshold
+ECO, whose swaps touched one clock buffer, and 10 registers far from the
+change stayed undecided in the equivalence check (runs/19, `signoff/pending`).
+The frozen design, its sign-off configuration and release 1.0.1 are
+unchanged by it; the patches and scripts stand in `eco/` and
+`flow/counter_eco*.tcl`.
+
 The block has one level and no hardened partition, so flat timing across a
 hierarchy does not apply: the sign-off run times the whole block flat.
 
@@ -65,6 +77,7 @@ decoder and 63,780 with two, and the specification takes the value nearest
 | idle power | at most 15% of full load | 5.45%: standard cells idle 1.21 mW against 22.22 mW on the workload, at TT (`make check-power`) | run 18 |
 | slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | run 18 |
 | sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run 18 |
+| release 1.1 ECO: cells added, removed, moved, resized; nets rerouted | at most 312, 0, 0, 0; 772 (`signoff/fec_decoder_eco.toml`) | 312, 0, 0, 27 (threshold ECO swaps); 904: two goals missed, and setup -24.26 ps at SS (`SIGNOFF FAIL`) | run 19 |
 
 Timing rests on the kit's typical-only SRAM views (derated by 10%), so every
 timing and power figure is an estimate. `signoff/pending` is empty.
