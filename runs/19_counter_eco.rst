@@ -172,6 +172,13 @@ placed cells               48,498               48,810
 wire length                328,003 um           333,081 um
 =========================  ===================  ===================
 
+The own checks on the ECO's database all passed: the patched unit
+testbench (``make eco-unit``: 6,798, 6,812 and 6,800 checks on three seeds in
+Verilator, 6,783 in Icarus, none failed), floorplan and slices 10 of 10 (58.8%
+of the core), scan shift 48 of 48, the four-state check with the patched
+counters 10 of 10, idle power 1.2190 mW against 22.2264 mW (5.48%), and the
+read-back of the ECO database's views 20 of 20.
+
 The ECO's ``--record`` figures were not committed to ``runs/signoff.csv``,
 since the run is not a reference. ``signoff/pending`` lists each failed
 item of ``fec_decoder_eco``.
