@@ -174,10 +174,11 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_VERILOG := $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(ECO_SOURCE)/rtl/%,$(CURDIR)/rtl/fec_gf_pkg.sv \
 	$(filter-out %/fec_gf_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv))))
 BASE_RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/base
-ECO_RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/$(ECO_VARIANT)
 ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: eco-source eco-unit eco-function eco-synth base-final counter-eco
 
@@ -195,11 +196,21 @@ eco-unit: eco-source
 eco-function: eco-source
 	signoff run signoff/fec_decoder_eco.toml --only design,bench -j $(NUM_CORES) --out build/signoff/eco_function
 
-# The patched RTL's synthesis, the reference of the ECO's equivalence check.
+# The reference of the ECO's equivalence check: the base's synthesis with the counters'
+# next-state cones taken from the patched RTL's synthesis (scripts/eco_cones.py). Against
+# the flat resynthesis itself, whose ABC mapping differs far from the change, equiv left 10
+# registers of u_rx_unit.group_sum_a undecided (runs/19).
+ECO_SYNTH_RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/eco_synth
+ECO_REGISTERS := u_counters.counter[[]*[]].count[[]*[]]$$_SDFF_PP0_
+
 eco-synth: eco-source
+	test -f $(BASE_RESULTS)/1_2_yosys.v || $(MAKE) --no-print-directory synth FLOW_VARIANT=base
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco_synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 		VERILOG_FILES="$(ECO_VERILOG)" synth
+	python3 scripts/eco_cones.py --start $(BASE_RESULTS)/1_2_yosys.v --new $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
+		--registers '$(ECO_REGISTERS)' --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*' \
+		--out $(ECO_SYNTH_RESULTS)/1_2_yosys_cones.v
 
 # Release 1.0.1's final database, made by the base flow when it is absent.
 base-final:
@@ -223,14 +234,13 @@ counter-eco: base-final
 	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl RUN_LOG_NAME_STEM=6_0_counter_eco
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco_route.tcl RUN_LOG_NAME_STEM=6_0_counter_eco_route
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco_names.tcl RUN_LOG_NAME_STEM=6_0_counter_eco_names
 	$(ECO_ORFS) do-6_report
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 		sys.exit(0 if min(report["finish__timing__setup__ws"], report["finish__timing__hold__ws"]) >= 0 \
-		and report["finish__timing__drv__max_slew"] == 0 else 1)' $(WORK_HOME)/logs/asap7/fec_decoder/eco/6_report.json \
-		|| $(MAKE) --no-print-directory vt-eco FLOW_VARIANT=eco
+		and report["finish__timing__drv__max_slew"] == 0 else 1)' $(WORK_HOME)/logs/asap7/fec_decoder/$(ECO_VARIANT)/6_report.json \
+		|| $(MAKE) --no-print-directory vt-eco FLOW_VARIANT=$(ECO_VARIANT) VT_ECO_DATA_ONLY=1
 	$(ECO_ORFS) do-gds
-	$(MAKE) --no-print-directory views FLOW_VARIANT=eco
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT)
 
 # CHECKS ON THE PLACED DATABASE
 # CI stops at global placement; after make place, give PLACED_STAGE=3_place.
@@ -255,7 +265,7 @@ early:
 # TESTS
 # The test command of the project: model, unit tests, testbench with both decoder counts, four-state check,
 # the sign-off function groups, the flow through global placement and the early sign-off run.
-CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass eco_unit eco_function \
+CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass eco_unit eco_function eco_cones \
 	signoff_function global_place check_floorplan early
 
 .PHONY: ci

@@ -53,6 +53,14 @@ test                            what it checks
                                 counter deposited below all ones, increments of
                                 1 to 3 to and across it, a clear at all ones
                                 and a clear meeting an increment (release 1.1)
+``tests/eco_cones/run.sh``      the ECO's reference netlist generator
+                                (``scripts/eco_cones.py``) on two small netlists
+                                in ``tests/cases/eco_cones``: the cell shared with
+                                another cone stays, the cone-only cell goes, the
+                                output equals the new netlist (Yosys
+                                ``equiv_induct``, seen failing on a wrong output),
+                                and a glob that matches nothing, a missing
+                                register and an ``assign`` line each stop it
 ``tests/xcheck/run.sh``         four-state Icarus run, no control output unknown
                                 after reset with the lane idle
 ``tests/reset_bypass/run.sh``   SAT proof in Yosys that with ``test_mode`` at 1

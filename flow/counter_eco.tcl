@@ -1,9 +1,12 @@
 # SATURATING COUNTERS ON THE ROUTED DATABASE
 # Each core counter gets a force term, high when the sum of the count and the increment
-# carries out of 32 bits and the counter is not being cleared, and each of its 32 flops an
-# OR2 between the existing next-state logic and its D pin. No start cell is moved, resized
-# or removed. The new cells are legalized with every start cell locked, the nets whose pins
-# changed lose their wires, and the router connects them again.
+# carries out of 32 bits and the counter is not being cleared, which sets all its flops:
+# - the next-state AND2 of bit 31, which ends the adder's longest path, becomes the AO21 of
+#   the same width and threshold in its place, with the force term as its third input,
+# - every other bit gets an OR2 between its next-state gate and its D pin, placed at the
+#   flop.
+# No start cell is moved or removed. The new cells are legalized with every start cell
+# locked, the nets whose pins changed lose their wires, and the router connects them again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -33,6 +36,15 @@ proc eco_driver {net} {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     error "counter ECO: net [$net getName] has no driving cell"
+}
+
+# The first cell up from net that is no buffer.
+proc eco_root {net} {
+    set root [eco_driver $net]
+    while {[string match BUF* [[$root getMaster] getName]]} {
+        set root [eco_driver [[$root findITerm A] getNet]]
+    }
+    return $root
 }
 
 # FIND THE COUNTERS
@@ -68,10 +80,7 @@ for {set k 0} {$k < $counters} {incr k} {
     }
     set enable_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $shared] 0]
     set enable [$block findNet $enable_name]
-    set root [eco_driver $enable]
-    while {[string match BUF* [[$root getMaster] getName]]} {
-        set root [eco_driver [[$root findITerm A] getNet]]
-    }
+    set root [eco_root $enable]
     set root_inputs {}
     foreach iterm [$root getITerms] {
         if {[$iterm isInputSignal]} { lappend root_inputs [$iterm getNet] }
@@ -79,9 +88,15 @@ for {set k 0} {$k < $counters} {incr k} {
     if {![string match AND2* [[$root getMaster] getName]] || $clear_low ni $root_inputs} {
         error "counter ECO: counter $k: shared net $enable_name is not the clear enable ([$root getName])"
     }
+    # Setup slack at SS of each D pin, in ps, before any change.
+    set slacks [lmap flop $flops {
+        set pin [get_pins "[$flop getName]/D"]
+        expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}
+    }]
     puts "counter ECO: counter $k, [llength $increment] increment bits, clear enable $enable_name\
-        on [dict get $shared $enable_name] of 32 next-state gates"
-    dict set layout $k [dict create flops $flops increment $increment enable $enable]
+        on [dict get $shared $enable_name] of 32 next-state gates, D slack from\
+        [format %.1f [::tcl::mathfunc::min {*}$slacks]] ps"
+    dict set layout $k [dict create flops $flops increment $increment enable $enable root $root slacks $slacks]
 }
 
 # Fill is taken out and put back after routing. The incremental global route follows every
@@ -92,6 +107,7 @@ global_route -start_incremental
 # NEW CELLS
 set new_cells {}
 set touched [dict create]
+set resized {}
 
 proc eco_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -99,36 +115,41 @@ proc eco_net {name} {
     return $net
 }
 
-# A cell at the mean of the pins it joins, connected as {pin net ...}.
-proc eco_cell {master_name name connections} {
-    global new_cells touched
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} { error "counter ECO: no cell $master_name" }
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    if {$inst eq "NULL"} { error "counter ECO: cannot create $name" }
+proc eco_center {insts} {
     set sum_x 0
     set sum_y 0
-    set count 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+# A cell put at location (legalized later), connected as {pin net ...}. A cell is never
+# named like a net, since a Verilog netlist cannot hold both.
+proc eco_cell {master_name name location connections} {
+    global new_cells touched
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "counter ECO: no cell $master_name" }
+    if {[$block findNet $name] ne "NULL"} { error "counter ECO: cell $name would share a net's name" }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} { error "counter ECO: cannot create $name" }
     foreach {pin net} $connections {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { error "counter ECO: $master_name has no pin $pin" }
-        foreach other [$net getITerms] {
-            set location [[$other getInst] getLocation]
-            incr sum_x [lindex $location 0]
-            incr sum_y [lindex $location 1]
-            incr count
-        }
         $iterm connect $net
         dict set touched [$net getName] $net
     }
-    if {$count == 0} { error "counter ECO: $name joins no placed pin" }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     lappend new_cells $inst
     return $inst
 }
 
-# One OR4 level over a list of nets, the last gate taking what is left (OR2 to OR4).
+# One OR4 level over a list of nets, the last gate taking what is left (OR2 to OR4). Each
+# gate goes to the centre of the cells that drive its inputs.
 proc eco_or_level {prefix nets} {
     set outputs {}
     set index 0
@@ -140,8 +161,9 @@ proc eco_or_level {prefix nets} {
         foreach pin {A B C D} net $group {
             if {$net ne ""} { lappend connections $pin $net }
         }
+        set drivers [lmap net $group { eco_driver $net }]
         set master [dict get {2 OR2x2 3 OR3x1 4 OR4x1} [llength $group]]_ASAP7_75t_R
-        eco_cell $master ${prefix}_or$index [concat $connections Y $output]
+        eco_cell $master ${prefix}_or$index [eco_center $drivers] [concat $connections Y $output]
         lappend outputs $output
         incr index
     }
@@ -153,6 +175,7 @@ dict for {k entry} $layout {
     set prefix counter${k}_saturate
     set count_low [lmap flop $flops { [$flop findITerm QN] getNet }]
     set increment_low [lmap flop $increment { [$flop findITerm QN] getNet }]
+    set middle [eco_center $flops]
 
     # ALL ONES
     # The count's QN bits are ORed in two levels: the upper bits are all ones when every OR
@@ -174,35 +197,73 @@ dict for {k entry} $layout {
     if {[llength $increment] == 1} {
         set low_carry_n [lindex $increment_low 0]
     } else {
+        set low_flops [list [lindex $flops 0] [lindex $flops 1] {*}$increment]
         set either_low_n [eco_net ${prefix}_low_n]
-        eco_cell OR2x2_ASAP7_75t_R ${prefix}_low_or [list A [lindex $count_low 0] B [lindex $increment_low 0] Y $either_low_n]
+        eco_cell OR2x2_ASAP7_75t_R ${prefix}_low_or [eco_center $low_flops] \
+            [list A [lindex $count_low 0] B [lindex $increment_low 0] Y $either_low_n]
         set low_carry_n [eco_net ${prefix}_carry_n]
-        eco_cell MAJx2_ASAP7_75t_R ${prefix}_carry [list A [lindex $count_low 1] B [lindex $increment_low 1] \
-            C $either_low_n Y $low_carry_n]
+        eco_cell MAJx2_ASAP7_75t_R ${prefix}_carry_maj [eco_center $low_flops] \
+            [list A [lindex $count_low 1] B [lindex $increment_low 1] C $either_low_n Y $low_carry_n]
     }
 
     # FORCE
+    # The increment register's QN starts the adder's carry chain, so with one increment bit
+    # the NOR3 that it now feeds stands at that register: at the counter's middle, the
+    # longer wire slowed the chain by 25 to 33 ps (trial on release 1.0.1's database).
     set carry [eco_net ${prefix}_carry_out]
-    eco_cell NOR3x1_ASAP7_75t_R ${prefix}_carry_out [list A [lindex $level 0] B [lindex $level 1] C $low_carry_n Y $carry]
+    set place [expr {[llength $increment] == 1 ? [[lindex $increment 0] getLocation] : $middle}]
+    eco_cell NOR3x1_ASAP7_75t_R ${prefix}_carry_nor $place \
+        [list A [lindex $level 0] B [lindex $level 1] C $low_carry_n Y $carry]
     set force [eco_net ${prefix}_force]
-    eco_cell AND2x6_ASAP7_75t_R ${prefix}_force [list A $carry B $enable Y $force]
+    eco_cell AND2x6_ASAP7_75t_R ${prefix}_force_and $middle [list A $carry B $enable Y $force]
 
-    # NEXT STATE
-    # The adder's path into the upper count bits had 22 ps at SS in run 17, so the OR2 in
-    # front of each D pin is SLVT.
-    set bit 0
-    foreach flop $flops {
+    # NEXT STATE OF BIT 31
+    # Its AND2 of the clear enable and the sum becomes an AO21 (A1 A2 + B) in place.
+    set flop [lindex $flops 31]
+    set gate [eco_driver [[$flop findITerm D] getNet]]
+    if {![regexp {^AND2x2_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> flavour]} {
+        error "counter ECO: counter $k bit 31 is driven by [[$gate getMaster] getName], not an AND2x2"
+    }
+    if {[eco_root [[$gate findITerm A] getNet]] ne $root && [eco_root [[$gate findITerm B] getNet]] ne $root} {
+        error "counter ECO: counter $k bit 31: [$gate getName] does not take the clear enable"
+    }
+    set master [$db findMaster AO21x1_ASAP7_75t_$flavour]
+    if {[$master getWidth] != [[$gate getMaster] getWidth]} { error "counter ECO: AO21x1 is not AND2x2's width" }
+    # The pins differ, so the cell is made again under its name, in its place.
+    set nets [list [[$gate findITerm A] getNet] [[$gate findITerm B] getNet] [[$gate findITerm Y] getNet]]
+    set name [$gate getName]
+    set location [$gate getLocation]
+    set orient [$gate getOrient]
+    set status [$gate getPlacementStatus]
+    odb::dbInst_destroy $gate
+    set gate [odb::dbInst_create $block $master $name]
+    $gate setOrient $orient
+    $gate setLocation {*}$location
+    $gate setPlacementStatus $status
+    foreach pin {A1 A2 Y} net $nets {
+        [$gate findITerm $pin] connect $net
+        dict set touched [$net getName] $net
+    }
+    [$gate findITerm B] connect $force
+    lappend resized $name
+
+    # NEXT STATE OF BITS 0 TO 30
+    # An OR2 at the flop, SLVT where the bit had less than 100 ps of setup slack at SS.
+    for {set bit 0} {$bit < 31} {incr bit} {
+        set flop [lindex $flops $bit]
         set d_pin [$flop findITerm D]
         set old [$d_pin getNet]
+        set slack [lindex $slacks $bit]
+        set flavour [expr {$slack < 100.0 ? "SL" : "R"}]
         set new [eco_net ${prefix}_next_$bit]
         $d_pin disconnect
         $d_pin connect $new
         dict set touched [$old getName] $old
-        eco_cell OR2x2_ASAP7_75t_SL ${prefix}_bit$bit [list A $old B $force Y $new]
-        incr bit
+        eco_cell OR2x2_ASAP7_75t_$flavour ${prefix}_bit$bit [$flop getLocation] [list A $old B $force Y $new]
     }
 }
-puts "counter ECO: [llength $new_cells] cells added, [dict size $touched] nets with new or changed pins"
+puts "counter ECO: [llength $new_cells] cells added, [llength $resized] cells changed in place,\
+    [dict size $touched] nets with new or changed pins"
 
 # PLACEMENT
 # Every start cell is locked, so the legalizer moves only the new cells, to free sites near

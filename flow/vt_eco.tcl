@@ -8,7 +8,9 @@
 # - the clock buffers of a register that misses hold from an input port, to SLVT,
 # - on a path from rst_n that misses hold in shift mode, the cell that drives the register
 #   alone, to a slower threshold, or else the register's clock buffers, to SLVT.
-# Other clock-tree cells are left alone. The final SPEF is read once for each corner; the
+# Other clock-tree cells are left alone. With VT_ECO_DATA_ONLY set (a functional ECO whose
+# clock tree is frozen), no clock cell is swapped: the useful-skew buffers and clock
+# branches are left out. The final SPEF is read once for each corner; the
 # swaps change pin capacitances a little, which the next extraction in the final report
 # takes in. A set of swaps that takes setup at SS, or hold at SS or FF, below its margin
 # (and below where it stood) is undone and tried again one swap at a time.
@@ -119,6 +121,7 @@ proc vt_try {label swaps} {
 # {name master}; {} once a cell that is no buffer is reached.
 proc vt_branch_buffer {net flavor accept} {
     global db
+    if {[info exists ::env(VT_ECO_DATA_ONLY)]} { return {} }
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
@@ -189,6 +192,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
         lappend launchers [$flop getName]
     }
 }
+if {[info exists ::env(VT_ECO_DATA_ONLY)]} { set launchers {} }
 foreach flop_name $launchers {
     set net [[[$block findInst $flop_name] findITerm CLK] getNet]
     set swaps [dict create]

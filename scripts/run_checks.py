@@ -21,6 +21,7 @@ STEPS = {
     "reset_bypass": ["bash", "tests/reset_bypass/run.sh"],
     "eco_unit": ["make", "eco-unit"],
     "eco_function": ["make", "eco-function"],
+    "eco_cones": ["bash", "tests/eco_cones/run.sh"],
     "signoff_function": ["signoff", "run", "signoff/fec_decoder.toml", "--only", "lock,design,bench,coverage,mutants",
                          "-j", "8", "--out", "build/signoff/function"],
     "global_place": ["make", "global-place"],

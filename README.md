@@ -113,6 +113,7 @@ make ci            # the test command: model, unit tests, testbench, sign-off fu
 make signoff       # outside CI: clean flow to GDS with the threshold ECO, the views, the whole sign-off run and the own checks (1 h 38 min on 12 threads in run 18), then the counter ECO with its own sign-off run and checks
 make counter-eco   # the saturating counters of release 1.1 on the base's final database, with the report, GDS and views of the variant eco
 make eco-unit      # the patched unit testbench of the counters on the patched RTL (eco/)
+make eco-synth     # the ECO's reference netlist: the base's synthesis with the count registers' cones from the patched RTL's synthesis
 make place         # synthesis to detailed placement in build/flow
 make cts grt route finish vt-eco views   # the later stages, each from the database of the one before
 make routed-image  # runs/routed.png from the final GDS
