@@ -9,12 +9,14 @@ and power the block. The behaviour at the ports and registers is in the
 Greenbrier-FEC interface document, and the derivations are in the
 Greenbrier-FEC specification.
 
-The outline is fixed at RTL freeze. The block has been through the whole
-sign-off run on the database of the release run (run record "Release run"):
-SIGNOFF OPEN, 27 checks passed, and one goal open, the die area, whose bound
-lies 0.07 um2 under the frozen outline. The figures in this note come from
-that run and rest on the kit's typical-only SRAM views, so they are
-estimates.
+The outline is fixed at RTL freeze. Release 1.1, whose core counters
+saturate, is made as an ECO on the final database of release 1.0.1, and both
+are signed off: run 20 ended ``SIGNOFF PASS`` on the rebuilt release 1.0.1
+database and on the ECO's database, each also with ``--release`` (run record
+"Release 1.1: the counter ECO, second form"). The ECO keeps the ports, pins,
+outline, clock tree and placement of release 1.0.1, so this note serves both
+releases. Its figures come from run 20, unless another run is named, and
+rest on the kit's typical-only SRAM views, so they are estimates.
 
 Outline and pins
 ----------------
@@ -71,17 +73,20 @@ ports                            clock  input (ps)      output (ps)     driver  
 * Port delays are taken from the mean clock arrival at the block's own
   registers, not from the clock pin. The chip's clock tree must therefore
   balance the aligner and deframer registers to the block's insertion delay,
-  which the Liberty views give. On the final database of run 18, with its
-  extracted parasitics, that mean was:
+  which the Liberty views give. On run 20's rebuilt release 1.0.1 database,
+  with its extracted parasitics, that mean was:
 
   =====  ===================  ===================  ===============================
   clock  SS, all registers    FF, all registers    port registers from the mean
   =====  ===================  ===================  ===============================
-  clk    360.4 ps             213.7 ps             -30.9 to +32.5 ps (SS),
-                                                   -30.1 to +31.5 ps (FF)
-  hclk   148.5 ps             84.7 ps              -3.7 to +5.0 ps (SS),
-                                                   -1.3 to +1.7 ps (FF)
+  clk    361.7 ps             214.0 ps             -32.4 to +32.2 ps (SS),
+                                                   -30.5 to +32.3 ps (FF)
+  hclk   148.3 ps             84.6 ps              -3.7 to +5.1 ps (SS),
+                                                   -1.3 to +1.8 ps (FF)
   =====  ===================  ===================  ===============================
+
+  On the ECO's database the sign-off read ``clk`` means of 361.8 and 214.0 ps
+  and port registers at most 32.4 ps (SS) and 32.3 ps (FF) from them.
 
   The specification allows a port register 5% of the period from the mean
   (44.45 ps on ``clk``, 125 ps on ``hclk``). These figures come from the
@@ -150,12 +155,13 @@ Power
 * The IR-drop analysis counts each macro at its Liberty power on the
   workload, at 0.7 V: in run 18 3.17 to 3.18 mW (4.53 to 4.54 mA) for each
   data bank and 6.20 mW (8.86 mA) for each syndrome macro, 37.81 mW for the
-  ten, at or above the specification's 3 mW
+  ten (37.81 mW in run 20 too), at or above the specification's 3 mW
   per data bank and 2 mW per syndrome macro (a clock pin clocked every cycle
   costs about 3.0 mW at 1.125 GHz, and a syndrome macro has two). These rest
   on the kit's typical-only SRAM views and are estimates.
-* On the workload at TT, sign-off measured 58.03 mW on the final netlist of
-  run 18, 37.81 mW of it in the ten macros. The static drop from it was
+* On the workload at TT, sign-off measured 58.03 mW on the ECO's final
+  netlist in run 20 (58.03 mW on release 1.0.1's), 37.81 mW of it in the ten
+  macros. The static drop from it was
   1.14% on VDD and 2.00% on VSS against the 3% limit, with the nine feed
   points a rail above.
 * The framer's 200G configurations leave two instances idle: ``clk`` and
@@ -164,7 +170,8 @@ Power
   standard cells' power from the cycle when ``rx_valid`` and ``tx_valid`` have
   both been low for a block period, against their power while input and
   output both stream (the ``workload`` test), both at TT with the final
-  parasitics: 1.21 mW idle against 22.22 mW, 5.45%, in run 18, against the
+  parasitics: 1.21 mW idle against 22.22 mW, 5.46% on the ECO's database in
+  run 20 (5.45% on release 1.0.1's), against the
   specification's limit of 15% (section Idle power). The macros are left out
   of both figures.
 
@@ -247,7 +254,9 @@ against them is an estimate until then.
 Open items
 ----------
 
-* Release 1.0.1 is signed off (run 18). Its views were built and read back
-  from run 18's final database.
+* Release 1.1 is signed off (run 20). Its views were built and read back
+  (20 of 20) from run 20's ECO database, in
+  ``build/flow/results/asap7/fec_decoder/eco/views``. Release 1.0.1's were
+  built and read back from run 18's final database.
 * The timing and power figures rest on typical-only SRAM models and are
   estimates.

@@ -45,3 +45,7 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 19_counter_eco (base),final,3.82,0,3.58,,0,11103
 19_counter_eco (ECO),detailed route and fill,-51.81,-287.0,3.58,,461,11133
 19_counter_eco (ECO threshold ECO),final,-24.26,-44.3,3.58,,461,11133
+20_counter_eco trial eco_t1,final (route and report),-11.25,,,,0,11132
+20_counter_eco trial eco_t2,final,3.81,0,3.58,,0,11132
+20_counter_eco (base),final,3.55,0,4.03,,0,11104
+20_counter_eco (ECO),final,3.54,0,4.03,,0,11133

@@ -11,30 +11,31 @@ Tcl and Python hooks.
 
 ![routed layout](runs/routed.png)
 
-**Release 1.0.1** is **signed off**: run 18, one `make signoff NUM_CORES=12`
-from an empty work area in a fresh clone of commit 11f87ce, ended `SIGNOFF
-PASS fec_decoder: 28 passed`, and `signoff run signoff/fec_decoder.toml
---release` on the same build ended `SIGNOFF PASS fec_decoder: 29 passed`. The figures below
-come from that run. On the same database the project's own checks passed:
-the floorplan and slice check, the scan shift simulation through all 16
-chains, the four-state reset check, the reset bypass proof, the idle power
-check and the read-back of the hand-off views, output hold included
-(runs/18). Release 1.0.1 differs from release 1.0 (run 17, `SIGNOFF OPEN`
-on the die-area goal) in the locked limits, whose goal on `die_area_um2` is
-now at most 19,376 um2, and in the hand-off views, which gain an early
-timing model per corner.
+(Release 1.1's final database, run 20.)
 
-**Release 1.1** (saturating core counters, made as an ECO on release
-1.0.1's final database) is **not released**. In run 19 the ECO stage placed
-its 312 cells without moving a start cell, but its sign-off run ended
-`SIGNOFF FAIL fec_decoder_eco: 23 passed; failed: equiv, frozen, routing,
-lvs, slack, goals`: the incremental route left 8 shorts beside the counters,
-the counters' adder paths missed setup by 24.26 ps at SS after the threshold
-ECO, whose swaps touched one clock buffer, and 10 registers far from the
-change stayed undecided in the equivalence check (runs/19, `signoff/pending`).
-The frozen design, its sign-off configuration and release 1.0.1 are
-unchanged by it; the patches and scripts stand in `eco/` and
-`flow/counter_eco*.tcl`.
+**Release 1.1** is **signed off**: run 20, one `make signoff NUM_CORES=12`
+from an empty work area in a fresh clone of commit 085278b, rebuilt release
+1.0.1's database, whose sign-off ended `SIGNOFF PASS fec_decoder: 27
+passed`, and made on it the counter ECO of release 1.1 (the seven core
+counters saturate at 0xFFFF_FFFF), whose own sign-off ended `SIGNOFF PASS
+fec_decoder_eco: 29 passed`. `signoff run ... --release` on the same build
+ended `SIGNOFF PASS fec_decoder: 29 passed` and `SIGNOFF PASS
+fec_decoder_eco: 30 passed` (in the base's first run the `lock` check had
+nothing to compare with and was not applicable; the later runs judged it,
+runs/20). The ECO added 305 cells, made 7 again in their
+places (the AND2 in front of each counter's bit 31, now an AO21), moved and
+removed none, and rerouted 773 nets, with ports, pins, pin order, outline,
+clock tree and placement unchanged against its start. On both databases
+the project's own checks passed: the floorplan and slice check, the scan
+shift simulation through all 16 chains, the four-state reset check, the
+idle power check and the read-back of the hand-off views, output hold
+included; on the base also the reset bypass proof, and on the ECO the
+patched unit testbench (runs/20). The figures below come from run 20.
+
+**Release 1.0.1** (run 18, commit 11f87ce, tag `v1.0.1`) is signed off too,
+with wrapping counters. Run 20's rebuild of its database is not byte for
+byte run 18's (global route 413,493 against 413,490 um, and six detailed
+route passes against eight); both pass sign-off.
 
 The block has one level and no hardened partition, so flat timing across a
 hierarchy does not apply: the sign-off run times the whole block flat.
@@ -55,29 +56,29 @@ decoder and 63,780 with two, and the specification takes the value nearest
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| payload on `tx`, 7 of 8 input, 1% SER | at least 110 Gb/s | 110.24 Gb/s (`bench_payload_gbps`) | sign-off `bench`, run 18 |
-| `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two (`tests/bench/run.sh`, `tests/bench/run_d2.sh`); 20 of 20 on the final netlist (sign-off `gatesim`) | CI; run 18 |
-| RTL coverage | 90% of lines and branches | 98.7% lines, 98.1% branches | `signoff --only coverage`, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | `signoff --only mutants`, doc/verification.rst |
-| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | +3.82 ps after the threshold ECO (sign-off), -4.95 ps before it | run 18 |
-| hold at SS, TT and FF, both modes, 8 ps uncertainty | WNS 0 | +3.58 ps (sign-off, worst over modes and corners) | run 18 |
-| fabric clock setup at SS (2.5 ns) | WNS 0 | met | run 18 |
-| max slew | 320 ps | met | run 18 |
-| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.301:1), 58.6% of the core when routed | run 18 |
-| die area goal | at most 19,376 um2 | 19,375.07 um2 | run 18 |
-| placed cells | about 50,000 | 48,498 standard cells in the threshold count of the final database | run 18 |
-| SLVT share | at most 35% of cells | 7.1% on the final database | run 18 |
-| routing layers | M1 to M7 signals, M8 and M9 power | held (`check_floorplan.py --final`) | run 18 |
-| port skew | port registers within 5% of the period of the mean | `clk` port registers -30.9 to +32.5 ps at SS and -30.1 to +31.5 ps at FF from a mean of 360.4 and 213.7 ps (limit 44.45 ps) | run 18 |
-| clock slew | 60 ps at TT | met (sign-off `clocks`, 16 of 16) | run 18 |
-| global route | no overflow | 0 overflow, 413,490 um | run 18 |
-| detailed route | no violation | 0 after eight passes, 328,003 um | run 18 |
-| static IR drop | 3% per rail | 1.14% VDD, 2.00% VSS (estimates) | run 18 |
-| power on the workload | | 58.03 mW at TT, 37.81 mW of it in the macros (estimates) | run 18 |
-| idle power | at most 15% of full load | 5.45%: standard cells idle 1.21 mW against 22.22 mW on the workload, at TT (`make check-power`) | run 18 |
-| slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | run 18 |
-| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run 18 |
-| release 1.1 ECO: cells added, removed, moved, resized; nets rerouted | at most 312, 0, 0, 0; 772 (`signoff/fec_decoder_eco.toml`) | 312, 0, 0, 27 (threshold ECO swaps); 904: two goals missed, and setup -24.26 ps at SS (`SIGNOFF FAIL`) | run 19 |
+| payload on `tx`, 7 of 8 input, 1% SER | at least 110 Gb/s | 110.24 Gb/s (`bench_payload_gbps`) | sign-off `bench`, run 20 |
+| `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two (`tests/bench/run.sh`, `tests/bench/run_d2.sh`); 20 of 20 on each final netlist (sign-off `gatesim`) | CI; run 20 |
+| RTL coverage | 90% of lines and branches | 98.7% lines, 98.1% branches; 98.4% and 97.8% on the patched RTL of release 1.1 | `signoff --only coverage`, in CI; run 20 |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85%; 86.7%, 80% on the patched RTL | `signoff --only mutants`, doc/verification.rst; run 20 |
+| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0 | +3.54 ps on the ECO's database; +3.55 ps on the base after the threshold ECO, -9.31 ps before it | run 20 |
+| hold at SS, TT and FF, both modes, 8 ps uncertainty | WNS 0 | +4.03 ps on both databases (sign-off, worst over modes and corners) | run 20 |
+| fabric clock setup at SS (2.5 ns) | WNS 0 | met | run 20 |
+| max slew | 320 ps | met | run 20 |
+| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.301:1), 58.8% of the core when routed (58.6% before the ECO) | run 20 |
+| die area goal | at most 19,376 um2 | 19,375.07 um2 | run 20 |
+| placed cells | about 50,000 | 48,803 standard cells in the threshold count of the ECO's database (48,498 before it) | run 20 |
+| SLVT share | at most 35% of cells | 7.3% | run 20 |
+| routing layers | M1 to M7 signals, M8 and M9 power | held (`check_floorplan.py --final`) | run 20 |
+| port skew | port registers within 5% of the period of the mean | `clk` port registers at most 32.4 ps at SS and 32.3 ps at FF from means of 361.8 and 214.0 ps (limit 44.45 ps; sign-off `clocks` on the ECO's database) | run 20 |
+| clock slew | 60 ps at TT | met (sign-off `clocks`, 16 of 16), 38.2 ps | run 20 |
+| global route | no overflow | 0 overflow, 413,493 um | run 20 |
+| detailed route | no violation | 0 after six passes, 328,080 um; after the ECO's route 0, 329,409 um | run 20 |
+| static IR drop | 3% per rail | 1.14% VDD, 2.00% VSS (estimates) | run 20 |
+| power on the workload | | 58.03 mW at TT, 37.81 mW of it in the macros (estimates) | run 20 |
+| idle power | at most 15% of full load | 5.46%: standard cells idle 1.21 mW against 22.22 mW on the workload, at TT (`make check-power`; 5.45% before the ECO) | run 20 |
+| slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | run 20 |
+| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS fec_decoder: 27 passed`, `SIGNOFF PASS fec_decoder_eco: 29 passed`; with `--release` 29 and 30 passed | run 20 |
+| release 1.1 ECO: cells added, removed, moved, resized; nets rerouted | at most 305, 0, 0, 7; 780 (`signoff/fec_decoder_eco.toml`, set before the run) | 305, 0, 0, 7; 773 | run 20 |
 
 Timing rests on the kit's typical-only SRAM views (derated by 10%), so every
 timing and power figure is an estimate. `signoff/pending` is empty.
@@ -96,7 +97,7 @@ timing and power figure is an estimate. `signoff/pending` is empty.
 | `scripts/` | the CI driver and the floorplan and layout check |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, verification and integration notes |
-| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts; `runs/signoff.csv` is written by `signoff run ... --record` (run 18) |
+| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts; `runs/signoff.csv` is written by `signoff run ... --record` (run 20, both configurations) |
 
 ## Tools
 
@@ -110,7 +111,7 @@ signoff/fec_decoder.toml` counts as signed off.
 
 ```
 make ci            # the test command: model, unit tests, testbench, sign-off function groups, flow through global placement, early sign-off
-make signoff       # outside CI: clean flow to GDS with the threshold ECO, the views, the whole sign-off run and the own checks (1 h 38 min on 12 threads in run 18), then the counter ECO with its own sign-off run and checks
+make signoff       # outside CI: clean flow to GDS with the threshold ECO, the views, the whole sign-off run and the own checks, then the counter ECO with its own sign-off run and checks (2 h 19 min on 12 threads in run 20)
 make counter-eco   # the saturating counters of release 1.1 on the base's final database, with the report, GDS and views of the variant eco
 make eco-unit      # the patched unit testbench of the counters on the patched RTL (eco/)
 make eco-synth     # the ECO's reference netlist: the base's synthesis with the count registers' cones from the patched RTL's synthesis
