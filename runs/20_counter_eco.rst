@@ -33,13 +33,19 @@ nets_rerouted      The sign-off's comparison of run 19's start and final
                    missed them.
 equiv              The reference was the patched RTL's flat synthesis,
                    whose ABC mapping differs from the frozen netlist far
-                   from the change (``u_rx_unit.group_sum_a``, XOR trees
-                   that the SAT step left undecided at its conflict limit).
-frozen             The threshold ECO's port-clock step swapped a clock
-                   buffer.
+                   from the change (``u_rx_unit.group_sum_a``, GF(2^8)
+                   sums, that is XOR logic), where the proof stopped
+                   undecided.
+frozen             The threshold ECO's reset-hold step found one path
+                   from ``rst_n`` under its margin (4.01 ps at FF) with
+                   no data cell to slow, and swapped the first buffer of
+                   the register's clock branch.
 routing, lvs       8 shorts between new nets and routed ones, left by a
                    route that stalled at 461 markers, 452 of them spacing
-                   markers of the clock nets' rule.
+                   markers on held wiring against rails and clock nets.
+                   With the clock nets' rule dropped for the route, the
+                   trials' routes ended at 0 (below); which of the two
+                   changes removed them was not tried apart.
 =================  =========================================================
 
 The second form
