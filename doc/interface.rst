@@ -76,10 +76,11 @@ address  name                  access  domain  function
 =======  ====================  ======  ======  ================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_MASK`` is set.
-Counters are 32 bits. In releases 1.0 and 1.0.1 they wrap. In release 1.1
-they saturate at 0xFFFF_FFFF: an increment of 2 or 3 that would cross it
-also ends at 0xFFFF_FFFF, and a counter clear still clears them and wins over
-an increment in the same cycle. ``PEAKS`` is the same in all releases.
+Counters are 32 bits. In releases 1.0 and 1.0.1 they wrap. In releases 1.1
+and 1.2 they saturate at 0xFFFF_FFFF, by an ECO on the routed layout in 1.1
+and in the RTL from 1.2. An increment of 2 or 3 that would cross 0xFFFF_FFFF
+also ends there, and a counter clear still clears them and wins over an
+increment in the same cycle. ``PEAKS`` is the same in all releases.
 
 Core registers are read through a request and acknowledge handshake between
 the domains, so a read of a core register inserts wait states. The value

@@ -507,6 +507,17 @@ The die area (19,375 um2) is the goal for ``die_area_um2``. A later RTL change
 needs a reason from a timing or power report, a review finding or a failing
 test, and a run record.
 
+One change has been made after freeze, for release 1.2:
+
+* Saturating core counters (``rtl/fec_counters.sv``). Since release 1.1 the
+  interface requires the counters to stop at 0xFFFF_FFFF. The saturation cases
+  of ``tests/registers/`` fail on the wrapping RTL in 42 checks, each a counter
+  that reads a wrapped value where 0xFFFF_FFFF is expected. Each counter now
+  adds its increment with a carry bit and loads all ones when the carry is
+  set. A counter clear still clears it and wins over an increment in the same
+  cycle. Release 1.1 shipped the same change as a functional ECO on the routed
+  layout, and release 1.2 takes it in the RTL.
+
 Slice regions
 ~~~~~~~~~~~~~
 

@@ -48,19 +48,11 @@ test                            what it checks
 ``tests/datapath/``             input unit, bank array and syndrome store
 ``tests/control/run.sh``        sweep control and packer for both ``DECODERS``
 ``tests/registers/``            register block and counters with asynchronous
-                                clocks
-``make eco-unit``               the same testbench with ``eco/`` applied: each
-                                counter deposited below all ones, increments of
-                                1 to 3 to and across it, a clear at all ones
-                                and a clear meeting an increment (release 1.1)
-``tests/eco_cones/run.sh``      the ECO's reference netlist generator
-                                (``scripts/eco_cones.py``) on two small netlists
-                                in ``tests/cases/eco_cones``: the cell shared with
-                                another cone stays, the cone-only cell goes, the
-                                output equals the new netlist (Yosys
-                                ``equiv_induct``, seen failing on a wrong output),
-                                and a glob that matches nothing, a missing
-                                register and an ``assign`` line each stop it
+                                clocks, and counter saturation: each counter
+                                deposited below all ones, increments of 1 to 3
+                                to and across it, traffic into all ones, a
+                                clear at all ones and a clear meeting an
+                                increment
 ``tests/xcheck/run.sh``         four-state Icarus run, no control output unknown
                                 after reset with the lane idle
 ``tests/reset_bypass/run.sh``   SAT proof in Yosys that with ``test_mode`` at 1
@@ -89,15 +81,33 @@ cut to its first 20,000 nets (20,000 of 50,073 drivers annotated). The reset byp
 ``test_mode`` at 0 (``tests/reset_bypass/run.sh 0``), where the reset follows the
 synchronizer. The idle power check's figure on the final database is in run record 13.
 
+The saturation cases of ``tests/registers/`` fail on the wrapping RTL in 42
+checks on every Verilator seed and in Icarus, each a counter that reads a
+wrapped value where 0xFFFF_FFFF is expected. On the RTL with saturating
+counters ``make lint sim icarus`` in ``tests/registers/`` is clean and passes
+6,798, 6,812 and 6,800 checks on seeds 1 to 3 and 6,783 in Icarus, and
+``tests/xcheck/run.sh`` passes 10 of 10.
+
 Mutants
 -------
 
-The last mutant check (``signoff run signoff/fec_decoder.toml --only
-mutants``), after the queues' ready flags were registered, caught 26 of 30
-mutants over all modules and 17 of 20 in control logic. The survivors that a
-test could reach got the directed cases ``row_marks`` and ``stream_start``.
-Seven survivors remain. No input sequence was found within the specification
-that makes them change an output:
+The function run of release 1.2 on the RTL with saturating counters
+(``signoff run signoff/fec_decoder.toml --only design,bench,coverage,mutants
+-j 4``) passed design, bench, coverage and mutants. It caught 26 of 30 mutants
+over all modules and 16 of 20 in control logic (bars 85% and 70%), as on the
+patched RTL of release 1.1 (run record 20). The check after the queues' ready
+flags were registered caught 26 and 17, and the difference is survivor 92
+below. Mutant 94, an increment bit of the ``UNCORRECTED`` counter stuck at 1,
+was set aside by the check as a change seen only in scan mode and redrawn.
+The same run covered 98.4% of lines (886 of 900) and 97.8% of branches (311
+of 318). The bench never saturates a counter, so the saturation branch of
+``rtl/fec_counters.sv`` is among the uncovered points, and
+``tests/registers/`` covers it.
+
+The survivors that a test could reach in earlier checks got the directed cases
+``row_marks`` and ``stream_start``. Eight survivors remain, numbered as in the
+draw of this run. For the first seven no input sequence was found within the
+specification that makes them change an output:
 
 * 21, the syndrome macro's read enable stuck at 1. The extra reads land on the
   macro that is not selected, or on the edge at which the decoder's held word
@@ -111,10 +121,10 @@ that makes them change an output:
   that frees buffer 2, so the request condition is the same. A random
   co-simulation of six seeds of 200,000 cycles against a mutated copy found
   no difference.
-* 95 and 102, the clearing of a row flag at block end. Every block that drains
+* 97 and 104, the clearing of a row flag at block end. Every block that drains
   had all 32 row flags written at its last visits, so a stale flag is read only
   after a slot overrun, which the specification's input rate never produces.
-* 99, the ready flag of syndrome load queue 0 stuck at 1. With one decoder
+* 101, the ready flag of syndrome load queue 0 stuck at 1. With one decoder
   neither load queue ever holds more than one load. A load is queued two
   cycles after a beat with an odd index, and the beat after an odd one is
   never odd, so loads never come in consecutive cycles. A write-back goes to
@@ -126,3 +136,9 @@ that makes them change an output:
   300-block random runs at 1% and 2% SER with framing errors on 5% of blocks.
   With two decoders both queues reach three loads (case ``burst``), but the
   sign-off bench builds only the default of one.
+* 92, bit 20 of the ``STALLS`` counter's sum stuck at 0. The bit is set only
+  after 2^20 stalled cycles since the last clear, and the longest bench run
+  is 11,727 cycles. The bench drives the ports only, so it cannot preset a
+  counter. ``tests/registers/`` deposits counts just below all ones and
+  catches it. On a copy of the RTL with this bit held at 0, seed 1 failed 7
+  checks (``counter 6 reads 0xffeffffe, expected 0xfffffffe``).
