@@ -27,13 +27,6 @@ set_input_delay {*}$fabric_arrival -min 0 $bus_inputs
 set_output_delay {*}$fabric_arrival -max 1250 $bus_outputs
 set_output_delay {*}$fabric_arrival -min 0 $bus_outputs
 
-# CORE RESET
-# rst_n is asserted asynchronously and only reaches the clear pins of the reset
-# synchronizer, so it has no input delay. Its wire to those flops is bounded to one
-# core period, and its hold check is dropped because release has no fixed phase to clk.
-set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
 # TEST PORTS
 # Timed at the functional clocks, which is stricter than the 10 ns of shift. The chains
 # get 300 ps outside the block at each end. Chains 0 to 14 run on clk and chain 15 on hclk.

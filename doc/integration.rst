@@ -134,6 +134,40 @@ section Resets. For the chip it means:
 * ``test_mode`` must be 0 in function. In shift mode it routes ``rst_n``
   straight to the core reset.
 
+Implementation constraints
+--------------------------
+
+The flow does not implement the two sign-off modes one after the other. It
+reads one merged SDC, ``constraints/fec_decoder.sdc``, which is no kinder
+than either mode, so that repair after the clock tree and after global route
+sees the setup paths of func mode and the hold paths of both. It differs from
+``func.sdc`` and ``shift.sdc`` as follows:
+
+================================  ==========================================  ==================================
+item                              flow SDC                                    reason
+================================  ==========================================  ==================================
+clock periods                     func: ``clk`` 889 ps, ``hclk`` 2.5 ns       shift's 10 ns is looser for setup,
+                                                                              and hold does not depend on it
+``scan_en``, ``test_mode``        free, input delay 0 at the core clock's     repair sees the scan shift paths,
+                                  mean arrival                                the reset bypass and func paths
+``rst_n`` setup                   at most 889 ps without clock latency, as    stricter than shift's 2.5 ns of
+                                  in func                                     input delay at 10 ns
+``rst_n`` hold                    timed from the mean arrival with input      shift mode takes ``rst_n`` through
+                                  delay 0, but for the synchronizer's clear   the bypass to every register; func
+                                  pins                                        drops all hold from it, since there
+                                                                              it reaches the clear pins only
+``tx_*`` load                     8 fF for setup and slew, 4 fF for hold      shift's tester load and func's
+                                                                              system load
+``scan_en`` to ``hclk`` flops     at most 7.425 ns without clock latency      shift's budget; func holds
+                                                                              ``scan_en`` at 0
+port input and output delays      func's                                      stricter for setup than shift's
+                                                                              2.5 ns, equal for hold (0)
+================================  ==========================================  ==================================
+
+Drivers, uncertainties, derates and the crossing bounds are the same in all
+three. The threshold ECO after routing only checks the reset hold of shift
+mode against this database's own reference register (``flow/vt_eco.tcl``).
+
 Test
 ----
 
