@@ -5,8 +5,10 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS from a design's config, so it is given here.
-# DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin. The scan flops are left free, so that repair can size the ones
+# that scan_swap.tcl puts in: every flop came out as SDFHx1, and one with eight loads had
+# a 182 ps edge on the worst path of runs/20.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
@@ -73,10 +75,10 @@ finish:
 	$(ORFS) do-gds
 
 # First drops the router's patches that touch the supply grid (flow/route_touch.tcl), then
-# swaps cells on the paths that still miss setup, the drivers of nets over the slew limit
-# and the clock buffers of port registers off the mean for their twins of another
-# threshold on the filled database (flow/vt_eco.tcl): no pin moves, so only the final
-# report and the GDS are made again.
+# swaps data cells on the paths that still miss setup, the drivers of nets over the slew
+# limit and the drivers of reset-hold misses for their twins of another threshold on the
+# filled database (flow/vt_eco.tcl): no pin moves and no clock cell changes, so only the
+# final report and the GDS are made again.
 vt-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_touch.tcl RUN_LOG_NAME_STEM=6_0_route_touch
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=6_0_vt_eco
@@ -89,7 +91,7 @@ vt-eco:
 # The asap7 extraction rules hold one process corner, so both SPEF views are the final SPEF.
 VIEWS := $(RESULTS)/views
 
-.PHONY: views
+.PHONY: views views-commit def-checksum
 
 views:
 	mkdir -p $(VIEWS)
@@ -107,6 +109,18 @@ views:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_5_views_FF \
 		VIEWS_DIR=$(VIEWS) VIEWS_STEP=timing CORNERS=fast VIEWS_CORNER=FF VIEWS_SPEF=$(VIEWS)/fec_decoder_FF.spef
 
+# The committed views, which the rebuilt check of make signoff compares with the built ones.
+views-commit:
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,fec_decoder.lef fec_decoder_SS.lib fec_decoder_FF.lib fec_decoder_SS_min.lib fec_decoder_FF_min.lib) views/
+
+# The flow writes the same DEF from this database after deleting its routing obstructions.
+# The design has none, so the file is only written again, and unlike the GDS it holds no date.
+def-checksum:
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/6_final.odb $(RESULTS)/6_final.def > $(RESULTS)/write_final_def.tcl
+	openroad -no_init -no_splash -exit $(RESULTS)/write_final_def.tcl
+	cd $(RESULTS) && sha256sum 6_final.def
+
 REPORT_STAGE ?= 4_cts
 
 report-timing:
@@ -115,13 +129,11 @@ report-timing:
 
 # SIGN-OFF
 # The whole flow from an empty work area to GDS, the sign-off run in both modes at both
-# corners, and the own checks on the final database; then the counter ECO on that database
-# with its own sign-off run and checks. It runs outside CI and takes about three hours on 12
-# threads. The checks after the flow all run, even when one fails.
+# corners, and the own checks on the final database. It runs outside CI and takes about
+# two hours on 12 threads. The checks after the flow all run, even when one fails.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-run signoff-eco-run check-final check-final-scan check-xcheck-eco check-reset-bypass check-power \
-	check-views
+.PHONY: signoff signoff-run check-final check-final-scan check-reset-bypass check-power check-views
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -132,23 +144,12 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory vt-eco
 	$(MAKE) --no-print-directory views
-	status=0; \
 	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-reset-bypass check-power \
-		check-views || status=1; \
-	$(MAKE) --no-print-directory counter-eco && $(MAKE) --no-print-directory eco-synth && \
-	$(MAKE) --no-print-directory -k FLOW_VARIANT=eco signoff-eco-run eco-unit check-final check-final-scan \
-		check-xcheck-eco check-power check-views || status=1; \
-	exit $$status
+		check-views
 
 # The run's figures go to runs/signoff.csv, and its record check compares them there.
 signoff-run:
 	signoff run signoff/fec_decoder.toml -j $(NUM_CORES) --record
-
-signoff-eco-run:
-	signoff run signoff/fec_decoder_eco.toml -j $(NUM_CORES) --record
-
-check-xcheck-eco: eco-source
-	tests/xcheck/run.sh $(ECO_SOURCE)/rtl/fec_counters.sv
 
 check-final:
 	python3 scripts/check_floorplan.py --odb $(FINAL_ODB) --config flow/config.mk --final
@@ -164,83 +165,6 @@ check-power:
 
 check-views:
 	tests/views/run.sh $(VIEWS)
-
-# FUNCTIONAL ECO
-# The frozen sources stay as they are. The patches in eco/ are applied to a copy of them in
-# build/eco/source, whose synthesis is the reference for the ECO's sign-off.
-ECO_SOURCE := build/eco/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-ECO_VERILOG := $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(ECO_SOURCE)/rtl/%,$(CURDIR)/rtl/fec_gf_pkg.sv \
-	$(filter-out %/fec_gf_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv))))
-BASE_RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/base
-ECO_VARIANT ?= eco
-ECO_RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/$(ECO_VARIANT)
-ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
-
-.PHONY: eco-source eco-unit eco-function eco-synth base-final counter-eco
-
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl sim tb $(ECO_SOURCE)/
-	cp -r tests/registers $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
-
-eco-unit: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE)/tests/registers lint sim icarus
-
-# The patched RTL against the top-level bench, as CI runs it.
-eco-function: eco-source
-	signoff run signoff/fec_decoder_eco.toml --only design,bench -j $(NUM_CORES) --out build/signoff/eco_function
-
-# The reference of the ECO's equivalence check: the base's synthesis with the counters'
-# next-state cones taken from the patched RTL's synthesis (scripts/eco_cones.py). Against
-# the flat resynthesis itself, whose ABC mapping differs far from the change, equiv left 10
-# registers of u_rx_unit.group_sum_a undecided (runs/19).
-ECO_SYNTH_RESULTS := $(WORK_HOME)/results/asap7/fec_decoder/eco_synth
-ECO_REGISTERS := u_counters.counter[[]*[]].count[[]*[]]$$_SDFF_PP0_
-
-eco-synth: eco-source
-	test -f $(BASE_RESULTS)/1_2_yosys.v || $(MAKE) --no-print-directory synth FLOW_VARIANT=base
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco_synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-		VERILOG_FILES="$(ECO_VERILOG)" synth
-	python3 scripts/eco_cones.py --start $(BASE_RESULTS)/1_2_yosys.v --new $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
-		--registers '$(ECO_REGISTERS)' --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*' \
-		--out $(ECO_SYNTH_RESULTS)/1_2_yosys_cones.v
-
-# Release 1.0.1's final database, made by the base flow when it is absent.
-base-final:
-	test -f $(BASE_RESULTS)/6_final.odb || { \
-		$(MAKE) --no-print-directory place FLOW_VARIANT=base && \
-		$(MAKE) --no-print-directory cts FLOW_VARIANT=base && \
-		$(MAKE) --no-print-directory grt FLOW_VARIANT=base && \
-		$(MAKE) --no-print-directory route FLOW_VARIANT=base && \
-		$(MAKE) --no-print-directory finish FLOW_VARIANT=base && \
-		$(MAKE) --no-print-directory vt-eco FLOW_VARIANT=base; }
-
-# The saturating counters on the base's final database (flow/counter_eco.tcl and
-# flow/counter_eco_route.tcl), then the final report, the threshold ECO only where the
-# report shows a setup, hold or slew miss, the GDS and the views of the variant eco.
-counter-eco: base-final
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
-	cp $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_start.spef
-	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl RUN_LOG_NAME_STEM=6_0_counter_eco
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/counter_eco_route.tcl RUN_LOG_NAME_STEM=6_0_counter_eco_route
-	$(ECO_ORFS) do-6_report
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-		sys.exit(0 if min(report["finish__timing__setup__ws"], report["finish__timing__hold__ws"]) >= 0 \
-		and report["finish__timing__drv__max_slew"] == 0 else 1)' $(WORK_HOME)/logs/asap7/fec_decoder/$(ECO_VARIANT)/6_report.json \
-		|| $(MAKE) --no-print-directory vt-eco FLOW_VARIANT=$(ECO_VARIANT) VT_ECO_DATA_ONLY=1
-	$(ECO_ORFS) do-gds
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT)
 
 # CHECKS ON THE PLACED DATABASE
 # CI stops at global placement; after make place, give PLACED_STAGE=3_place.
@@ -265,8 +189,8 @@ early:
 # TESTS
 # The test command of the project: model, unit tests, testbench with both decoder counts, four-state check,
 # the sign-off function groups, the flow through global placement and the early sign-off run.
-CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass eco_unit eco_function eco_cones \
-	signoff_function global_place check_floorplan early
+CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass signoff_function \
+	global_place check_floorplan early
 
 .PHONY: ci
 

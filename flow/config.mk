@@ -65,6 +65,9 @@ export POST_CTS_TCL = $(FEC_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FEC_SDC_FILE = $(FEC_ROOT)/constraints/fec_decoder.sdc
 export HOLD_SLACK_MARGIN = 10
+# Repair aims 20 ps past zero at the slow corner, since setup fell by 7 to 14 ps from
+# global route to the routed database (runs/18, runs/20).
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 # The router keeps working on violations that it cannot clear until its 64th pass, at

@@ -7,3 +7,11 @@ set_wire_rc -clock -layer M5
 # which stops power-grid analysis, so they take the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# TIMING THREADS
+# Every stage sources this file when it loads the design. Static timing runs on one thread
+# while the placer, router and the rest keep the run's thread count: with several timing
+# threads, two builds of one commit at 12 threads, one on a loaded machine, came apart
+# from the clock tree stage onwards (runs/20, runs/21), and the timer's ordering of
+# equal-cost choices is the part of the flow that scheduling can change.
+sta::set_thread_count 1

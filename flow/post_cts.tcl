@@ -5,6 +5,7 @@
 # address: the leaf net that clocks most of the flops driving the pin's address
 #   port, so that the SRAM and its address registers share a branch.
 set block [ord::get_db_block]
+set sram_groups [dict create]
 set sram_mode [expr {[info exists ::env(FEC_SRAM_CLOCK)] ? $::env(FEC_SRAM_CLOCK) : "gate"}]
 
 proc sram_nearest_leaf {block iterm root} {
@@ -102,7 +103,33 @@ foreach {iterm root} $::sram_clock_pins {
     }
     sram_check_ungated $leaf_net $root
     $iterm connect $leaf_net
+    dict lappend sram_groups [list [[$iterm getInst] getName] [$leaf_net getName]] [[$iterm getMTerm] getName]
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName] ($sram_mode)"
+}
+
+# SRAM CLOCK BUFFERS
+# Each SRAM clock pin loads 25 fF. Hung straight on a leaf, the 100 fF of both syndrome
+# macros gave the decoder's pipeline gate on the same leaf a 218 ps edge once routed, and
+# its branch came 33 ps later against the mean than placement parasitics had shown
+# (runs/21). Each macro therefore gets a buffer of its own at its clock pins.
+set sram_buffer 0
+estimate_parasitics -placement
+dict for {key pin_names} $sram_groups {
+    lassign $key inst_name net_name
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin_name $pin_names {
+        lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found pin_x pin_y
+        set sum_x [expr {$sum_x + $pin_x}]
+        set sum_y [expr {$sum_y + $pin_y}]
+        lappend pins [get_pins [string map {\\ {}} $inst_name]/$pin_name]
+    }
+    set location [list [expr {$sum_x / [llength $pin_names] / 1000.0}] [expr {$sum_y / [llength $pin_names] / 1000.0}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [list $net_name]] -load_pins $pins \
+        -location $location -buffer_name clkbuf_sram_$sram_buffer -net_name clknet_sram_$sram_buffer
+    puts "clkbuf_sram_$sram_buffer on $net_name drives $inst_name ($pin_names)"
+    incr sram_buffer
 }
 
 # REGISTERS ON TRUNK NETS (flow/clock_slew.tcl)
