@@ -97,10 +97,13 @@ proc port_clock_report {{stop 0}} {
 
 # Chains of delay buffers in front of a group of clock pins. Returns the next free index
 # of the buffer names.
-proc insert_clock_delay {net pins stages cell prefix index} {
+# Each stage goes in between the last one and the pins, so the last stage drives the
+# pins: it is last_cell where one is given.
+proc insert_clock_delay {net pins stages cell prefix index {last_cell ""}} {
     for {set stage 0} {$stage < $stages} {incr stage} {
         set buffer ${prefix}_$index
-        insert_buffer -buffer_cell $cell -net $net -load_pins $pins -buffer_name $buffer -net_name ${buffer}_net
+        set stage_cell [expr {$stage == $stages - 1 && $last_cell ne "" ? $last_cell : $cell}]
+        insert_buffer -buffer_cell $stage_cell -net $net -load_pins $pins -buffer_name $buffer -net_name ${buffer}_net
         set net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
         incr index
     }

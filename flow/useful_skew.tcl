@@ -5,6 +5,10 @@
 # front of its clock pin. Flops on one leaf net share them. Port registers are never
 # delayed, since the port budgets count from the mean arrival.
 set skew_cell BUFx2_ASAP7_75t_L
+# The stage that drives the flops is a BUFx4 for groups of more than four: a BUFx2 in front
+# of 13 scan flops spread over 24 um gave them an 80 ps clock edge at SS (runs/21).
+set skew_group_cell BUFx4_ASAP7_75t_L
+set skew_group_size 4
 # A BUFx2 stage measured 20 to 24 ps here at the slow corner (runs/14).
 set skew_step 22.0
 set skew_margin 60.0
@@ -41,7 +45,8 @@ foreach {pin_name deficit} $skew_misses {
 set skew_count 0
 dict for {key pins} $skew_loads {
     lassign $key net stages
-    set skew_count [insert_clock_delay $net $pins $stages $skew_cell useful_skew $skew_count]
+    set last_cell [expr {[llength $pins] > $skew_group_size ? $skew_group_cell : ""}]
+    set skew_count [insert_clock_delay $net $pins $stages $skew_cell useful_skew $skew_count $last_cell]
     puts "useful skew: [llength $pins] flops on $net behind $stages buffers"
 }
 puts "useful skew: $skew_count buffers"
