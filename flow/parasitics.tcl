@@ -10,8 +10,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # TIMING THREADS
 # Every stage sources this file when it loads the design. Static timing runs on one thread
-# while the placer, router and the rest keep the run's thread count: with several timing
-# threads, two builds of one commit at 12 threads, one on a loaded machine, came apart
-# from the clock tree stage onwards (runs/20, runs/21), and the timer's ordering of
-# equal-cost choices is the part of the flow that scheduling can change.
+# while the placer, router and the rest keep the run's thread count. This is a precaution
+# against scheduling-dependent repair, not a cure that was shown: run 20's rebuild came
+# apart from run 18's from the clock tree onwards, but in runs/21 the tree stage gave the
+# same DEF with one timing thread and with twelve, on a quiet and on a loaded machine.
 sta::set_thread_count 1
