@@ -4,14 +4,25 @@
 # placement puts the logic around them. The regions get their members only after
 # global placement, which diverges on a region that has no movable cell.
 # ORFS sources this file inside a procedure, so the shared settings are declared global.
-global block row_height site_width core halo_x fill min_width slices occupied
+global block row_height site_width core halo_x fill min_width slices occupied room
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core [$block getCoreArea]
 set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
 set fill 0.5
-set min_width [ord::microns_to_dbu 2.7]
+# Repair may size a slice flop up where it stands, and a cell grows to the right of its
+# origin, so every slot keeps room for the widest scan flop: without it the sized-up rx
+# flops stood 54 nm past their regions and fell out of their fences (runs/22).
+set room 0
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match SDFH* [$master getName]]} {
+            set room [expr {max($room, [$master getWidth])}]
+        }
+    }
+}
+set min_width [expr {max([ord::microns_to_dbu 2.7], 2 * $room)}]
 
 # Find the slice flops, scan flops by now, by their generate-block names.
 set slices [dict create]
@@ -80,11 +91,12 @@ proc free {y left right} {
 # Flops go row by row from the side nearest the pins, every other flop width apart
 # where the boxes have room for it, spread evenly over the free slots.
 proc place_flops {boxes insts from_right} {
-    global block occupied site_width
+    global block occupied site_width room
     set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
     set width [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getMaster] getWidth}]]
+    set slot_width [expr {max($width, $room)}]
     set slots {}
-    foreach step [list [expr {2 * $width}] $width] {
+    foreach step [list [expr {max(2 * $width, $slot_width)}] $slot_width] {
         set slots {}
         foreach box $boxes {
             lassign $box x0 y0 x1 y1
@@ -93,11 +105,16 @@ proc place_flops {boxes insts from_right} {
                 set y [[$row getBBox] yMin]
                 if {$y < $y0 || [[$row getBBox] yMax] > $y1 || [[$row getBBox] xMax] <= $x0 || $origin >= $x1} continue
                 set left [expr {$origin + (($x0 - $origin + $site_width - 1) / $site_width) * $site_width}]
-                for {set x $left} {$x + $width <= $x1} {incr x $step} {
-                    set position [expr {$from_right ? $x1 - ($x - $left) - $width : $x}]
+                # A slot that a tap cell blocks moves on by one site.
+                set x $left
+                while {$x + $slot_width <= $x1} {
+                    set position [expr {$from_right ? $x1 - ($x - $left) - $slot_width : $x}]
                     set position [expr {$origin + (($position - $origin) / $site_width) * $site_width}]
-                    if {[free $y $position [expr {$position + $width}]]} {
+                    if {[free $y $position [expr {$position + $slot_width}]]} {
                         lappend slots [list $position $y [$row getOrient]]
+                        incr x $step
+                    } else {
+                        incr x $site_width
                     }
                 }
             }
@@ -116,7 +133,7 @@ proc place_flops {boxes insts from_right} {
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
-        dict lappend occupied $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+        dict lappend occupied $y [list $x [expr {$x + $slot_width}]]
     }
 }
 
