@@ -133,7 +133,7 @@ report-timing:
 # two hours on 12 threads. The checks after the flow all run, even when one fails.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-run check-final check-final-scan check-reset-bypass check-power check-views
+.PHONY: signoff signoff-run check-final check-final-scan check-reset-bypass check-power check-views check-clock-cells
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -145,7 +145,7 @@ signoff:
 	$(MAKE) --no-print-directory vt-eco
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-reset-bypass check-power \
-		check-views
+		check-views check-clock-cells
 
 # The run's figures go to runs/signoff.csv, and its record check compares them there.
 signoff-run:
@@ -165,6 +165,20 @@ check-power:
 
 check-views:
 	tests/views/run.sh $(VIEWS)
+
+# No clock cell is added, removed, swapped or moved after the tree stage: each later
+# database's clock cells (flow/clock_cells.tcl) against those of 4_cts.odb.
+CLOCK_STAGES := 5_1_grt 5_route 6_final
+
+check-clock-cells:
+	for stage in 4_cts $(CLOCK_STAGES); do \
+		ODB=$(RESULTS)/$$stage.odb OUT=$(RESULTS)/clock_cells_$$stage.txt \
+			openroad -no_init -no_splash -exit flow/clock_cells.tcl || exit 1; \
+	done
+	status=0; for stage in $(CLOCK_STAGES); do \
+		echo "$$stage:"; python3 scripts/compare_clock_cells.py $(RESULTS)/clock_cells_4_cts.txt \
+			$(RESULTS)/clock_cells_$$stage.txt || status=1; \
+	done; exit $$status
 
 # CHECKS ON THE PLACED DATABASE
 # CI stops at global placement; after make place, give PLACED_STAGE=3_place.
@@ -189,7 +203,7 @@ early:
 # TESTS
 # The test command of the project: model, unit tests, testbench with both decoder counts, four-state check,
 # the sign-off function groups, the flow through global placement and the early sign-off run.
-CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass signoff_function \
+CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass clock_cells signoff_function \
 	global_place check_floorplan early
 
 .PHONY: ci

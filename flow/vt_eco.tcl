@@ -37,28 +37,9 @@ proc vt_report {label} {
 }
 
 # CLOCK CELLS
-# Every cell that the clock ports reach through the tree's buffers and gates, found from
-# the connections, so that no naming of the tree's cells is relied on.
-set clock_cells [dict create]
-set clock_nets {}
-foreach port {clk hclk} {
-    lappend clock_nets [[$block findBTerm $port] getNet]
-}
-while {[llength $clock_nets] > 0} {
-    set net [lindex $clock_nets end]
-    set clock_nets [lrange $clock_nets 0 end-1]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-        set inst [$iterm getInst]
-        if {[dict exists $clock_cells [$inst getName]]} continue
-        set master [$inst getMaster]
-        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
-        dict set clock_cells [$inst getName] 1
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend clock_nets [$output getNet] }
-        }
-    }
-}
+# The tree's cells (flow/clock_tree.tcl) are never swapped.
+source $::env(FEC_FLOW)/clock_tree.tcl
+set clock_cells [clock_tree_cells $block]
 puts "VT ECO: [dict size $clock_cells] clock-tree cells left alone"
 
 # The SLVT twin of a data cell, or NULL for clock-tree cells, macros and cells that are

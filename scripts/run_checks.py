@@ -19,6 +19,7 @@ STEPS = {
     "decoders_2": ["bash", "tests/bench/run_d2.sh"],
     "xcheck": ["bash", "tests/xcheck/run.sh"],
     "reset_bypass": ["bash", "tests/reset_bypass/run.sh"],
+    "clock_cells": ["bash", "tests/clock_cells/run.sh"],
     "signoff_function": ["signoff", "run", "signoff/fec_decoder.toml", "--only", "lock,design,bench,coverage,mutants",
                          "-j", "8", "--out", "build/signoff/function"],
     "global_place": ["make", "global-place"],
