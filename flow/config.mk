@@ -69,11 +69,19 @@ export HOLD_SLACK_MARGIN = 10
 # global route to the routed database (runs/18, runs/20).
 export SETUP_SLACK_MARGIN = 20
 
+# GLOBAL ROUTE
+# Clock cells fixed and the repair's slew margin (flow/global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FEC_FLOW)/global_route.tcl
+
 # ROUTING
 # The router keeps working on violations that it cannot clear until its 64th pass, at
 # about 8 minutes a pass here. From the fifth pass on only a dozen remained (runs/12), and
-# the last three of runs/13 stood from the fourth pass to the sixth, so it stops after eight.
-export DETAILED_ROUTE_END_ITERATION = 8
+# the last three of runs/13 stood from the fourth pass to the sixth, so it stopped after
+# eight. Release 1.2's first build still halved its count at each of the last passes
+# (291, 237, 152, 69 at the eighth, in a pile of the queue-entry clock buffers beside
+# bank 1; runs/22), so it now stops after twenty. A router with no violation left stops
+# sooner.
+export DETAILED_ROUTE_END_ITERATION = 20
 # A global route that overflows still writes its database, so that the congestion
 # can be read from it.
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
