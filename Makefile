@@ -91,7 +91,7 @@ vt-eco:
 # The asap7 extraction rules hold one process corner, so both SPEF views are the final SPEF.
 VIEWS := $(RESULTS)/views
 
-.PHONY: views views-commit def-checksum
+.PHONY: views views-commit def-checksum swap-list
 
 views:
 	mkdir -p $(VIEWS)
@@ -120,6 +120,14 @@ def-checksum:
 	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/6_final.odb $(RESULTS)/6_final.def > $(RESULTS)/write_final_def.tcl
 	openroad -no_init -no_splash -exit $(RESULTS)/write_final_def.tcl
 	cd $(RESULTS) && sha256sum 6_final.def
+
+# The threshold ECO's swaps: masters of the routed database before it against the final.
+swap-list:
+	ODB=$(RESULTS)/6_1_fill_pre_vt.odb OUT=$(RESULTS)/masters_pre_vt.txt \
+		openroad -no_init -no_splash -exit flow/cell_masters.tcl
+	ODB=$(RESULTS)/6_final.odb OUT=$(RESULTS)/masters_final.txt \
+		openroad -no_init -no_splash -exit flow/cell_masters.tcl
+	python3 scripts/swap_list.py $(RESULTS)/masters_pre_vt.txt $(RESULTS)/masters_final.txt
 
 REPORT_STAGE ?= 4_cts
 
