@@ -9,14 +9,13 @@ and power the block. The behaviour at the ports and registers is in the
 Greenbrier-FEC interface document, and the derivations are in the
 Greenbrier-FEC specification.
 
-The outline is fixed at RTL freeze. Release 1.1, whose core counters
-saturate, is made as an ECO on the final database of release 1.0.1, and both
-are signed off: run 20 ended ``SIGNOFF PASS`` on the rebuilt release 1.0.1
-database and on the ECO's database, each also with ``--release`` (run record
-"Release 1.1: the counter ECO, second form"). The ECO keeps the ports, pins,
-outline, clock tree and placement of release 1.0.1, so this note serves both
-releases. Its figures come from run 20, unless another run is named, and
-rest on the kit's typical-only SRAM views, so they are estimates.
+The outline is fixed at RTL freeze. Release 1.2, whose core counters
+saturate in the RTL, is built from the RTL with its own flow; it keeps the
+outline, pins and their edges, macros and their places and the slice
+regions of releases 1.0.1 and 1.1. Its figures come from run 22 (run record
+"Release 1.2: build X, the last flow changes and the run of record"),
+unless another run is named, and rest on the kit's typical-only SRAM views,
+so they are estimates.
 
 Outline and pins
 ----------------
@@ -73,20 +72,23 @@ ports                            clock  input (ps)      output (ps)     driver  
 * Port delays are taken from the mean clock arrival at the block's own
   registers, not from the clock pin. The chip's clock tree must therefore
   balance the aligner and deframer registers to the block's insertion delay,
-  which the Liberty views give. On run 20's rebuilt release 1.0.1 database,
-  with its extracted parasitics, that mean was:
+  which the Liberty views give. On build Y of release 1.2 (runs/22), with
+  its extracted parasitics, that mean was:
 
   =====  ===================  ===================  ===============================
   clock  SS, all registers    FF, all registers    port registers from the mean
   =====  ===================  ===================  ===============================
-  clk    361.7 ps             214.0 ps             -32.4 to +32.2 ps (SS),
-                                                   -30.5 to +32.3 ps (FF)
-  hclk   148.3 ps             84.6 ps              -3.7 to +5.1 ps (SS),
-                                                   -1.3 to +1.8 ps (FF)
+  clk    331.3 ps             194.3 ps             -21.6 to +10.2 ps (SS),
+                                                   -13.9 to +6.9 ps (FF)
+  hclk   145.7 ps             83.4 ps              -2.7 to +3.5 ps (SS),
+                                                   -0.8 to +1.2 ps (FF)
   =====  ===================  ===================  ===============================
 
-  On the ECO's database the sign-off read ``clk`` means of 361.8 and 214.0 ps
-  and port registers at most 32.4 ps (SS) and 32.3 ps (FF) from them.
+  The sign-off read the same ``clk`` means and port registers at most 21.6
+  ps (SS) and 13.9 ps (FF) from them. After the tree the ``clk`` port
+  registers lay -19.4 to +9.6 ps from the mean at SS, after global route
+  -18.6 to +6.6 ps (the flow's own reports, runs/22), and no clock cell
+  changes after the tree (``make check-clock-cells``).
 
   The specification allows a port register 5% of the period from the mean
   (44.45 ps on ``clk``, 125 ps on ``hclk``). These figures come from the
@@ -193,28 +195,30 @@ Power
   per data bank and 2 mW per syndrome macro (a clock pin clocked every cycle
   costs about 3.0 mW at 1.125 GHz, and a syndrome macro has two). These rest
   on the kit's typical-only SRAM views and are estimates.
-* On the workload at TT, sign-off measured 58.03 mW on the ECO's final
-  netlist in run 20 (58.03 mW on release 1.0.1's), 37.81 mW of it in the ten
-  macros. The static drop from it was
-  1.14% on VDD and 2.00% on VSS against the 3% limit, with the nine feed
-  points a rail above.
+* On the workload at TT, sign-off measured 58.30 mW on build Y's final
+  netlist (release 1.1: 58.03 mW, run 20), 37.80 mW of it in the ten
+  macros. The static drop from it was 0.98% on VDD and 1.71% on VSS against
+  the 3% limit, with the nine feed points a rail above.
 * The framer's 200G configurations leave two instances idle: ``clk`` and
   ``hclk`` keep running and ``rx_valid`` stays low. ``tests/power/run.sh`` simulates
   the final netlist through the bench's ``idle`` test and measures the
   standard cells' power from the cycle when ``rx_valid`` and ``tx_valid`` have
   both been low for a block period, against their power while input and
   output both stream (the ``workload`` test), both at TT with the final
-  parasitics: 1.21 mW idle against 22.22 mW, 5.46% on the ECO's database in
-  run 20 (5.45% on release 1.0.1's), against the
-  specification's limit of 15% (section Idle power). The macros are left out
+  parasitics: 1.24 mW idle against 22.52 mW, 5.48% on build Y's database
+  (release 1.1: 5.46%, run 20), against the specification's limit of 15%
+  (section Idle power). The macros are left out
   of both figures.
 
 Hand-off views
 --------------
 
-``make views FLOW_VARIANT=...`` builds the views from the final database of a
-variant into ``build/flow/results/asap7/fec_decoder/VARIANT/views``. They are
-never committed.
+``make views`` builds the views from the final database into
+``build/flow/results/asap7/fec_decoder/base/views``. The LEF and the four
+Liberty models of release 1.2 are committed in ``views/`` (``make
+views-commit``), and sign-off's ``rebuilt`` check compares each build's with
+them; the GDS, netlist, chain file, SPEF and SDC views are built, not
+committed.
 
 ==============================  ==============================================================
 file                            content
@@ -288,9 +292,13 @@ against them is an estimate until then.
 Open items
 ----------
 
+* Release 1.2 is not signed off. Build Y (runs/22) passed every sign-off
+  check but ``rebuilt``, which compared its views with an earlier build's;
+  build Y's views are now in ``views/``, and the run of record is still to
+  do. The figures of this note marked build Y are not a release's.
 * Release 1.1 is signed off (run 20). Its views were built and read back
-  (20 of 20) from run 20's ECO database, in
-  ``build/flow/results/asap7/fec_decoder/eco/views``. Release 1.0.1's were
-  built and read back from run 18's final database.
+  (20 of 20) from run 20's ECO database. Release 1.0.1's were built and read
+  back from run 18's final database. Neither is committed; both rebuild from
+  their tags (README, section Releases).
 * The timing and power figures rest on typical-only SRAM models and are
   estimates.
