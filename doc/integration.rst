@@ -12,10 +12,12 @@ Greenbrier-FEC specification.
 The outline is fixed at RTL freeze. Release 1.2, whose core counters
 saturate in the RTL, is built from the RTL with its own flow; it keeps the
 outline, pins and their edges, macros and their places and the slice
-regions of releases 1.0.1 and 1.1. Its figures come from run 22 (run record
-"Release 1.2: build X, the last flow changes and the run of record"),
-unless another run is named, and rest on the kit's typical-only SRAM views,
-so they are estimates.
+regions of releases 1.0.1 and 1.1. Release 1.2 is signed off: its run of
+record is build R1 of run 23 (run record "Release 1.2: the run of record"),
+commit 0d09454, tag ``v1.2``. Its figures come from build R1 unless another
+run is named; build Y of run 22, the same flow and RTL, gave the same
+figures and the same final DEF. They rest on the kit's typical-only SRAM
+views, so they are estimates.
 
 Outline and pins
 ----------------
@@ -72,7 +74,7 @@ ports                            clock  input (ps)      output (ps)     driver  
 * Port delays are taken from the mean clock arrival at the block's own
   registers, not from the clock pin. The chip's clock tree must therefore
   balance the aligner and deframer registers to the block's insertion delay,
-  which the Liberty views give. On build Y of release 1.2 (runs/22), with
+  which the Liberty views give. On build R1 of release 1.2 (runs/23), with
   its extracted parasitics, that mean was:
 
   =====  ===================  ===================  ===============================
@@ -87,7 +89,7 @@ ports                            clock  input (ps)      output (ps)     driver  
   The sign-off read the same ``clk`` means and port registers at most 21.6
   ps (SS) and 13.9 ps (FF) from them. After the tree the ``clk`` port
   registers lay -19.4 to +9.6 ps from the mean at SS, after global route
-  -18.6 to +6.6 ps (the flow's own reports, runs/22), and no clock cell
+  -18.6 to +6.6 ps (the flow's own reports, runs/23), and no clock cell
   changes after the tree (``make check-clock-cells``).
 
   The specification allows a port register 5% of the period from the mean
@@ -195,7 +197,7 @@ Power
   per data bank and 2 mW per syndrome macro (a clock pin clocked every cycle
   costs about 3.0 mW at 1.125 GHz, and a syndrome macro has two). These rest
   on the kit's typical-only SRAM views and are estimates.
-* On the workload at TT, sign-off measured 58.30 mW on build Y's final
+* On the workload at TT, sign-off measured 58.30 mW on build R1's final
   netlist (release 1.1: 58.03 mW, run 20), 37.80 mW of it in the ten
   macros. The static drop from it was 0.98% on VDD and 1.71% on VSS against
   the 3% limit, with the nine feed points a rail above.
@@ -205,7 +207,7 @@ Power
   standard cells' power from the cycle when ``rx_valid`` and ``tx_valid`` have
   both been low for a block period, against their power while input and
   output both stream (the ``workload`` test), both at TT with the final
-  parasitics: 1.24 mW idle against 22.52 mW, 5.48% on build Y's database
+  parasitics: 1.24 mW idle against 22.52 mW, 5.48% on build R1's database
   (release 1.1: 5.46%, run 20), against the specification's limit of 15%
   (section Idle power). The macros are left out
   of both figures.
@@ -292,10 +294,11 @@ against them is an estimate until then.
 Open items
 ----------
 
-* Release 1.2 is not signed off. Build Y (runs/22) passed every sign-off
-  check but ``rebuilt``, which compared its views with an earlier build's;
-  build Y's views are now in ``views/``, and the run of record is still to
-  do. The figures of this note marked build Y are not a release's.
+* Hold at the scan input ports is thin: +1.00 ps at SS inside the block,
+  from ``scan_in[11]`` to a packer register's scan input (runs/23, section
+  Why hold is thin). The chip's scan wiring to ``scan_in`` should not be
+  faster than the BUFx2 driver that the constraints assume, or the chip
+  should time these ports flat.
 * Release 1.1 is signed off (run 20). Its views were built and read back
   (20 of 20) from run 20's ECO database. Release 1.0.1's were built and read
   back from run 18's final database. Neither is committed; both rebuild from

@@ -227,3 +227,6 @@ Not done
 * Hold stays thin: +1.00 ps at SS on ``scan_in[11]``, +0.37 ps in build X.
   The flow's worst hold at SS was +13.5 ps after global route and +1.24 ps
   on the routed database; which paths fell, and why, was not looked into.
+
+runs/23 records the run of record (build R1, commit 0d09454) and the study
+of the thin hold.

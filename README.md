@@ -11,21 +11,23 @@ Tcl and Python hooks.
 
 ![routed layout](runs/routed.png)
 
-(Build Y's final GDS, release 1.2 before its run of record; runs/22.)
+(The final GDS of release 1.2, build R1; runs/23.)
 
-**Release 1.2 is not signed off yet.** Its RTL has the saturating core
-counters, and its flow holds its own timing margin. Build Y, one `make
-signoff NUM_CORES=12` from an empty work area in a fresh clone of commit
-980b3a1, ended `SIGNOFF FAIL fec_decoder (not signed off): 28 passed;
-failed: rebuilt`: every other check passed (five had nothing to judge),
-both goals of the release included, but the hand-off views committed in that commit were an earlier build's
-(build X), and four Liberty models differed from build Y's. Build Y's views
-are now committed in `views/`. The run of record (the same command on a
-fresh clone of the commit that holds them), `--release` on it and the tag
-`v1.2` are still to do (runs/22). The figures below are build Y's and
-are not a release's.
+**Release 1.2 is signed off.** Its RTL has the saturating core counters,
+and its flow holds its own timing margin. The run of record, build R1, was
+one `make signoff NUM_CORES=12` from an empty work area in a fresh clone
+of commit 0d09454 (tag `v1.2`). It ended `SIGNOFF PASS fec_decoder: 29
+passed; not applicable: frozen, antenna, levels, faults, record`, with every
+own check passing. `signoff run signoff/fec_decoder.toml --release` on the
+same build ended `SIGNOFF PASS fec_decoder: 30 passed; not applicable:
+frozen, antenna, levels, faults` (runs/23).
 
-Release 1.1 (tag `v1.1`) stays the latest signed-off release.
+The final DEF of release 1.2 (`make def-checksum`, which writes the DEF
+again from `6_final.odb`; the GDS carries its write date) has sha256
+
+    0a5be1cf53920860dbfe67d56798604b3c679722f6198ab04f8b0e84f164f901
+
+Build R1 and build Y (commit 980b3a1, the same flow and RTL) both gave it.
 
 The block has one level and no hardened partition, so flat timing across a
 hierarchy does not apply: the sign-off run times the whole block flat.
@@ -34,33 +36,31 @@ hierarchy does not apply: the sign-off run times the whole block flat.
 
 | release | what it is | commit built | tag | how to build it again |
 |---|---|---|---|---|
-| 1.2 (not signed off) | saturating core counters in the RTL, built from the RTL with the flow of this release | not yet: build Y was 980b3a1 | not yet | `make signoff NUM_CORES=12` on a clean clone of main |
+| 1.2 | saturating core counters in the RTL, built from the RTL with the flow of this release | 0d09454 (build R1, runs/23) | `v1.2` (0d09454) | `git checkout v1.2`, then `make signoff NUM_CORES=12`, about 2 h; then `make def-checksum` prints the sha256 above |
 | 1.1 | release 1.0.1's database with the counter ECO (saturating counters made in the layout) | 085278b (run 20) | `v1.1` (d4c5d47) | `git checkout v1.1`, then `make signoff NUM_CORES=12`: it builds the base and then the ECO variant `eco` (`make counter-eco`), about 2 h 20 min |
 | 1.0.1 | wrapping counters | 11f87ce (run 18) | `v1.0.1` (4c372b7) | `git checkout 11f87ce`, then `make signoff NUM_CORES=12`, about 1 h 40 min. The tag is the release commit, made after the first counter-ECO commits had landed: from the tag, `make signoff` builds the same base and then also the counter ECO |
 
 Each build needs an empty `build/`, and the `lock` check needs the
 specification's locked limits where `signoff lock` reads them, beside the
-clone (`signoff help project`, section lock).
+clone (`signoff help project`, section lock). The commits after `v1.2`
+change only the docs and the run records.
 
 ## Open items of release 1.2
 
-* The run of record: `make signoff NUM_CORES=12` on a fresh clone of the
-  commit that holds build Y's views, `signoff run signoff/fec_decoder.toml
-  --release` on it, and the tag `v1.2`. Until then `rebuilt` is judged
-  against build Y's views.
-* The final DEF of build Y has sha256
-  `0a5be1cf53920860dbfe67d56798604b3c679722f6198ab04f8b0e84f164f901`
-  (`make def-checksum`). A rebuild is expected to give it again, but none
-  has been run yet.
 * Hold at SS is +1.00 ps, from `scan_in[11]` to a packer register's scan
-  input. The flow's worst hold at SS was +13.5 ps after global route and
-  +1.24 ps on the routed database; which paths fell, and why, was not
-  looked into.
+  input. It passes, but it leaves no room. Global route's parasitic
+  estimate put 31 ps more delay on that port's buffered net than the
+  extraction did, so hold repair after global route saw +30.5 ps and did
+  nothing (runs/23, section Why hold is thin). A margin for the scan input
+  ports at global route, or a hold ECO on the routed database, is left to
+  a later release.
 * Run 20's rebuild of release 1.0.1 differed from run 18 from the tree on.
-  Builds of one commit at 12 threads, one of them on a loaded machine, gave
-  equal DEFs through the tree (runs/21, runs/22: builds X, d1 and both
-  starts of build Y); the cause of the run 18/20 difference was not
-  reproduced or found.
+  The cause was not reproduced or found. With release 1.2's flow, five
+  builds at 12 threads gave equal DEFs after the tree (runs/21 to 23), one
+  of them under another build's detailed route, and builds Y and R1 gave
+  equal final DEFs.
+* Timing and power rest on the kit's typical-only SRAM views, so they are
+  estimates.
 
 ## RTL freeze
 
@@ -76,36 +76,36 @@ the saturating core counters, is recorded there.
 `DECODERS` = 1 is the design value: trial synthesis gave 45,563 cells with one
 decoder and 63,780 with two, and the specification takes the value nearest
 50,000 placed cells. Both values are implemented and tested. The figures
-are build Y's (runs/22).
+are build R1's, the run of record of release 1.2 (runs/23).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| payload on `tx`, 7 of 8 input, 1% SER | at least 110 Gb/s | 110.24 Gb/s (`bench_payload_gbps`) | sign-off `bench`, build Y |
-| `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two (`tests/bench/run.sh`, `tests/bench/run_d2.sh`); 20 of 20 (10 tests on the synthesis and on the final netlist) on the final netlist (sign-off `gatesim`) | CI; build Y |
-| RTL coverage | 90% of lines and branches | 98.4% lines, 97.8% branches | `signoff --only coverage`, in CI; build Y |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | `signoff --only mutants`, doc/verification.rst; build Y |
-| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0; goal `setup_slack_ns` at least 0.015 | +18.52 ps (sign-off, func); -5.89 ps before the threshold ECO (flow's report) | build Y |
-| hold at SS, TT and FF, both modes, 8 ps uncertainty | WNS 0 | +1.00 ps at SS, +2.72 ps at FF (sign-off, worst over modes and corners) | build Y |
-| fabric clock setup at SS (2.5 ns) | WNS 0 | met | build Y |
-| max slew | 320 ps | 0 pins over; worst 277.6 ps at SS | build Y |
-| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.301:1), 59.7% of the core when routed | build Y |
-| die area goal | at most 19,376 um2 | 19,375.07 um2 | build Y |
-| placed cells | about 50,000 | 49,483 standard cells in the threshold count | build Y |
-| SLVT share | at most 35% of cells | 6.9% | build Y |
-| routing layers | M1 to M7 signals, M8 and M9 power | held (`check_floorplan.py --final`) | build Y |
-| port skew | port registers within 5% of the period of the mean | `clk` port registers at most 21.6 ps at SS and 13.9 ps at FF from means of 331.3 and 194.3 ps (limit 44.45 ps); after the tree -19.4 to +9.6 ps and after global route -18.6 to +6.6 ps at SS (flow reports) | build Y |
-| clock slew | 60 ps at TT | 42.9 ps (sign-off `clocks`, 16 of 16) | build Y |
-| no clock cell changed after the tree | none added, removed, swapped or moved | none: 2,050 clock cells after global route, after detailed route and on the final database, each against the tree's (`make check-clock-cells`) | build Y |
-| global route | no overflow | 0 overflow, 436,245 um | build Y |
-| detailed route | no violation | 0 after ten passes, 347,875 um | build Y |
-| static IR drop | 3% per rail | 0.98% VDD, 1.71% VSS (estimates) | build Y |
-| power on the workload | goal `power_mw` at most 59.2 | 58.30 mW at TT, 37.80 mW of it in the macros (estimates) | build Y |
-| idle power | at most 15% of full load | 5.48%: standard cells idle 1.24 mW against 22.52 mW on the workload, at TT (`make check-power`) | build Y |
-| slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | build Y |
-| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | `SIGNOFF FAIL fec_decoder (not signed off): 28 passed; failed: rebuilt` (build Y); release 1.1: `SIGNOFF PASS` (run 20) | build Y |
+| payload on `tx`, 7 of 8 input, 1% SER | at least 110 Gb/s | 110.24 Gb/s (`bench_payload_gbps`) | sign-off `bench`, build R1 |
+| `tx` bit-exact against the model | every run | 10 of 10 runs with one decoder and with two (`tests/bench/run.sh`, `tests/bench/run_d2.sh`); 20 of 20 (10 tests on the synthesis and on the final netlist) on the final netlist (sign-off `gatesim`) | CI; build R1 |
+| RTL coverage | 90% of lines and branches | 98.4% lines, 97.8% branches | `signoff --only coverage`, in CI; build R1 |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | `signoff --only mutants`, doc/verification.rst; build R1 |
+| core clock setup at SS (889 ps, OCV 5%, macros 10%) | WNS 0; goal `setup_slack_ns` at least 0.015 | +18.52 ps (sign-off, func); -5.89 ps before the threshold ECO (flow's report) | build R1 |
+| hold at SS, TT and FF, both modes, 8 ps uncertainty | WNS 0 | +1.00 ps at SS, +2.72 ps at FF (sign-off, worst over modes and corners) | build R1 |
+| fabric clock setup at SS (2.5 ns) | WNS 0 | met | build R1 |
+| max slew | 320 ps | 0 pins over; worst 277.6 ps at SS | build R1 |
+| outline | 1.3:1, 53% at start | 158.76 x 122.04 um (1.301:1), 59.7% of the core when routed | build R1 |
+| die area goal | at most 19,376 um2 | 19,375.07 um2 | build R1 |
+| placed cells | about 50,000 | 49,483 standard cells in the threshold count | build R1 |
+| SLVT share | at most 35% of cells | 6.9% | build R1 |
+| routing layers | M1 to M7 signals, M8 and M9 power | held (`check_floorplan.py --final`) | build R1 |
+| port skew | port registers within 5% of the period of the mean | `clk` port registers at most 21.6 ps at SS and 13.9 ps at FF from means of 331.3 and 194.3 ps (limit 44.45 ps); after the tree -19.4 to +9.6 ps and after global route -18.6 to +6.6 ps at SS (flow reports) | build R1 |
+| clock slew | 60 ps at TT | 42.9 ps (sign-off `clocks`, 16 of 16) | build R1 |
+| no clock cell changed after the tree | none added, removed, swapped or moved | none: 2,050 clock cells after global route, after detailed route and on the final database, each against the tree's (`make check-clock-cells`) | build R1 |
+| global route | no overflow | 0 overflow, 436,245 um | build R1 |
+| detailed route | no violation | 0 after ten passes, 347,875 um | build R1 |
+| static IR drop | 3% per rail | 0.98% VDD, 1.71% VSS (estimates) | build R1 |
+| power on the workload | goal `power_mw` at most 59.2 | 58.30 mW at TT, 37.80 mW of it in the macros (estimates) | build R1 |
+| idle power | at most 15% of full load | 5.48%: standard cells idle 1.24 mW against 22.52 mW on the workload, at TT (`make check-power`) | build R1 |
+| slice flops in their regions on the routed database | every flop | 1,437 flops in 108 regions, none outside (`check_floorplan.py --final`) | build R1 |
+| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS fec_decoder: 29 passed; not applicable: frozen, antenna, levels, faults, record`; with `--release`: `SIGNOFF PASS fec_decoder: 30 passed; not applicable: frozen, antenna, levels, faults` | build R1 |
 
 Timing rests on the kit's typical-only SRAM views (derated by 10%), so every
-timing and power figure is an estimate. `signoff/pending` is empty; release 1.2's open items are listed below.
+timing and power figure is an estimate. `signoff/pending` is empty; release 1.2's open items are listed above, under Open items of release 1.2.
 
 ## Layout of the repository
 
@@ -122,7 +122,7 @@ timing and power figure is an estimate. `signoff/pending` is empty; release 1.2'
 | `views/` | the hand-off views of release 1.2 (LEF and the Liberty models at SS and FF), generated, compared by sign-off's `rebuilt` |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, verification and integration notes |
-| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts; `runs/signoff.csv` is written by `signoff run ... --record` (build Y; its `fec_decoder_eco` rows are release 1.1's, run 20) |
+| `runs/` | the table of runs, a record of each run that decided something, layout pictures and report excerpts; `runs/signoff.csv` is written by `signoff run ... --record` (build R1, the same bytes as build Y's; its `fec_decoder_eco` rows are release 1.1's, run 20) |
 
 ## Tools
 
@@ -136,7 +136,7 @@ signoff/fec_decoder.toml` counts as signed off.
 
 ```
 make ci            # the test command: model, unit tests, testbench, sign-off function groups, flow through global placement, early sign-off
-make signoff       # outside CI: clean flow to GDS with the threshold ECO, the views, the whole sign-off run and the own checks (2 h 15 min on 12 threads in build Y)
+make signoff       # outside CI: clean flow to GDS with the threshold ECO, the views, the whole sign-off run and the own checks (2 h 01 min on 12 threads in build R1)
 make place         # synthesis to detailed placement in build/flow
 make cts grt route finish vt-eco views   # the later stages, each from the database of the one before
 make views-commit  # copies the built LEF and Liberty views into views/
