@@ -14,11 +14,11 @@ set_load -max 8 [get_ports tx_*]
 # CORE RESET
 # In shift mode the reset bypass takes rst_n to the synchronous reset of every
 # register, so its hold is timed from the mean clock arrival as sign-off's shift mode
-# times it. Only the synchronizer's clear pins are left out, as in both modes. Setup
+# times it. Only the synchronizer's clear and set pins are left out, as in both modes. Setup
 # keeps the func mode's bound of one core period.
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.first_stage*/RESETN u_reset_sync.second_stage*/RESETN}]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.first_stage*/RESETN u_reset_sync.second_stage*/RESETN u_reset_sync.reset_held*/SETN}]
 
 # SCAN ENABLE TO HCLK
 # The flow times scan_en against clk, so its paths to the hclk flops would fall under the

@@ -10,7 +10,7 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/interface.sdc
 
 # CORE RESET
-# rst_n is asserted asynchronously and only reaches the clear pins of the reset
+# rst_n is asserted asynchronously and only reaches the clear and set pins of the reset
 # synchronizer, so it has no input delay. Its wire to those flops is bounded to one
 # core period, and its hold check is dropped because release has no fixed phase to clk.
 set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]

@@ -45,7 +45,7 @@ set_output_delay {*}$fabric_arrival -min 0 $fabric_outputs
 # RESET SYNCHRONIZER
 # With test_mode at 1 the core reset is the inverse of rst_n through the bypass in
 # fec_reset_sync, whatever the synchronizer's flops hold (proved by
-# tests/reset_bypass/run.sh). The release of its two asynchronously cleared stages from
-# rst_n therefore decides nothing in shift mode, and their removal check is dropped, as
+# tests/reset_bypass/run.sh). The release of its three stages, which rst_n clears or sets
+# asynchronously, therefore decides nothing in shift mode, and their removal check is dropped, as
 # it is in func mode, where release has no fixed phase to clk. Recovery stays timed.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.first_stage*/RESETN u_reset_sync.second_stage*/RESETN}]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.first_stage*/RESETN u_reset_sync.second_stage*/RESETN u_reset_sync.reset_held*/SETN}]

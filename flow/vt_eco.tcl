@@ -176,7 +176,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # The cell that drives the register's D pin alone is swapped to a slower threshold (SLVT
 # to LVT, LVT to RVT); a miss without such a cell is reported and left.
 unset_path_exceptions -hold -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.first_stage*/RESETN u_reset_sync.second_stage*/RESETN}]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.first_stage*/RESETN u_reset_sync.second_stage*/RESETN u_reset_sync.reset_held*/SETN}]
 set reset_reference [at_mean_arrival clk]
 set_input_delay {*}$reset_reference -min 0 [get_ports rst_n]
 

@@ -95,7 +95,7 @@ class DecoderUnit:
 
 class FecModel:
     def __init__(self, decoders=2, store_depth=None, check=True, merge_age=MERGE_AGE,
-                 write_back_entries=True, purge=True, drop_draining=True):
+                 write_back_entries=True, purge=True, drop_draining=True, overrun=()):
         self.schedule = braid.Schedule(decoders)
         self.decoders = decoders
         self.store_depth = store_depth or STORE_DEPTH[decoders]
@@ -104,6 +104,7 @@ class FecModel:
         self.write_back_entries = write_back_entries
         self.purge_enabled = purge
         self.drop_draining = drop_draining
+        self.overrun = frozenset(overrun)
 
         self.banks = [[bytearray(8) for _ in range(128)] for _ in range(8)]
         self.macros = [[0] * 128 for _ in range(2)]
@@ -125,22 +126,33 @@ class FecModel:
         self.block_first = True
         self.beat = 0
         self.beats_received = 0
+        self.starts_received = 0
         self.next_block = 0
         self.rows = [[0] * braid.SYMBOLS for _ in range(braid.ROWS)]
         self.previous_rows = [[0] * braid.SYMBOLS for _ in range(braid.ROWS)]
 
     # INPUT
+    # A block whose slot still holds an unsent block is dropped. That depends on cycle
+    # timing, which the model leaves out, so the overrun set names those blocks by the
+    # ordinal of their rx_sob beat among all beats with rx_sob.
     def receive(self, sob, data):
         self.beats_received += 1
-        if self.beat == 0:
-            if not sob:
-                if not self.hunting:
-                    self.framing_error()
-                return
-            self.start_block()
-        elif sob:
+        slot_busy = False
+        if sob:
+            slot_busy = self.starts_received in self.overrun
+            self.starts_received += 1
+        if not sob:
+            if self.beat:
+                self.write_beat(data)
+            elif not self.hunting:
+                self.framing_error()
+            return
+        if self.beat:
             self.framing_error()
-            self.start_block()
+        if slot_busy:
+            self.overrun_drop()
+            return
+        self.start_block()
         self.write_beat(data)
 
     def disable(self):
@@ -153,6 +165,13 @@ class FecModel:
     def framing_error(self):
         self.counters.blocks_dropped += 1
         self.events["framing"] += 1
+        self.beat = 0
+        self.hunting = True
+        self.new_stream = True
+
+    def overrun_drop(self):
+        self.counters.blocks_dropped += 1
+        self.events["overrun"] += 1
         self.beat = 0
         self.hunting = True
         self.new_stream = True

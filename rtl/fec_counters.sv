@@ -8,12 +8,12 @@ module fec_counters #(
 
   input  logic                     block_done,
   input  logic                     block_dropped,
+  input  logic                     block_overrun,
   input  logic                     block_sent,
   input  logic [DECODERS-1:0][1:0] applied_count,
   input  logic [DECODERS-1:0][1:0] dropped_count,
   input  logic [DECODERS-1:0]      uncorrected,
   input  logic                     stall,
-  input  logic                     overrun,
   input  logic [DECODERS-1:0][7:0] store_occupancy,
   input  logic [7:0]               load_occupancy,
 
@@ -46,12 +46,13 @@ module fec_counters #(
   logic [7:0]               store_level_next;
   logic [7:0]               store_level;
   logic [7:0]               load_level;
+  logic                     framing_seen;
   logic                     overrun_seen;
 
   always_comb begin
     increment_next                 = '0;
     increment_next[BLOCKS_IN]      = 3'(block_done);
-    increment_next[BLOCKS_DROPPED] = 3'(block_dropped);
+    increment_next[BLOCKS_DROPPED] = 3'(block_dropped) + 3'(block_overrun);
     increment_next[BLOCKS_OUT]     = 3'(block_sent);
     increment_next[STALLS]         = 3'(stall);
     store_level_next               = '0;
@@ -71,12 +72,14 @@ module fec_counters #(
       increment    <= '0;
       store_level  <= '0;
       load_level   <= '0;
+      framing_seen <= 1'b0;
       overrun_seen <= 1'b0;
     end else begin
       increment    <= increment_next;
       store_level  <= store_level_next;
       load_level   <= load_occupancy;
-      overrun_seen <= overrun;
+      framing_seen <= block_dropped;
+      overrun_seen <= block_overrun;
     end
 
   // LANE ENABLE
@@ -237,7 +240,7 @@ module fec_counters #(
   // status bit order
   assign event_now[0] = increment[UNCORRECTED] != '0;
   assign event_now[1] = increment[DROPPED] != '0;
-  assign event_now[2] = increment[BLOCKS_DROPPED] != '0;
+  assign event_now[2] = framing_seen;
   assign event_now[3] = overrun_seen;
 
   // Each flag is a four-phase request, so a reset on either side leaves it

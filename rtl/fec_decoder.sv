@@ -63,8 +63,10 @@ module fec_decoder #(
   logic [31:0]  load_word;
   logic         block_done;
   logic         block_dropped;
+  logic         block_overrun;
   logic         block_first;
   logic [2:0]   block_slot;
+  logic [7:0]   slot_held;
 
   fec_rx_unit u_rx_unit (
     .clk             (clk),
@@ -74,6 +76,7 @@ module fec_decoder #(
     .rx_valid        (rx_valid),
     .rx_sob          (rx_sob),
     .lane_enable     (lane_enable),
+    .slot_held       (slot_held),
     .write_valid     (write_valid),
     .write_bank_mask (write_bank_mask),
     .write_address   (write_address),
@@ -84,6 +87,7 @@ module fec_decoder #(
     .load_word       (load_word),
     .block_done      (block_done),
     .block_dropped   (block_dropped),
+    .block_overrun   (block_overrun),
     .block_first     (block_first),
     .block_slot      (block_slot)
   );
@@ -193,7 +197,6 @@ module fec_decoder #(
   logic [2:0]               drain_slot;
   logic                     drain_first;
   logic                     stall;
-  logic                     overrun;
   logic                     block_sent;
 
   fec_sweep_control #(
@@ -216,14 +219,14 @@ module fec_decoder #(
     .step_row          (step_row),
     .step_relative     (step_relative),
     .step_last         (step_last),
+    .slot_held         (slot_held),
     .slot_readable     (slot_readable),
     .slot_draining     (slot_draining),
     .purge_mask        (purge_mask),
     .drain_valid       (drain_valid),
     .drain_slot        (drain_slot),
     .drain_first       (drain_first),
-    .stall             (stall),
-    .overrun           (overrun)
+    .stall             (stall)
   );
 
   // DECODE PIPELINES
@@ -351,12 +354,12 @@ module fec_decoder #(
     .scan_en           (scan_en),
     .block_done        (block_done),
     .block_dropped     (block_dropped),
+    .block_overrun     (block_overrun),
     .block_sent        (block_sent),
     .applied_count     (applied_count),
     .dropped_count     (dropped_count),
     .uncorrected       (uncorrected),
     .stall             (stall),
-    .overrun           (overrun),
     .store_occupancy   (store_occupancy),
     .load_occupancy    (load_occupancy),
     .fabric_enable     (fabric_enable),

@@ -22,10 +22,14 @@ module fec_reset_sync (
   end
 
   // OUTPUT STAGE
-  // The extra plain flop keeps the release on the third edge, so rx beats in the
-  // first three cycles after rst_n rises are still seen under reset.
-  always_ff @(posedge clk)
-    reset_held <= ~second_stage;
+  // The third stage keeps the release on the third edge, so rx beats in the first three
+  // cycles after rst_n rises are still seen under reset. rst_n sets it at once, so the
+  // first clk edge after rst_n falls, or the first edge of a late clock, is a reset edge.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_held <= 1'b1;
+    else
+      reset_held <= ~second_stage;
 
   // Scan shift drives the reset straight from the pin to keep the flops controllable.
   assign reset = test_mode ? ~rst_n : reset_held;

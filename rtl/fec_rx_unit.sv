@@ -9,6 +9,7 @@ module fec_rx_unit
   input  logic         rx_valid,
   input  logic         rx_sob,
   input  logic         lane_enable,
+  input  logic [7:0]   slot_held,
   output logic         write_valid,
   output logic [7:0]   write_bank_mask,
   output logic [6:0]   write_address,
@@ -19,6 +20,7 @@ module fec_rx_unit
   output logic [31:0]  load_word,
   output logic         block_done,
   output logic         block_dropped,
+  output logic         block_overrun,
   output logic         block_first,
   output logic [2:0]   block_slot
 );
@@ -45,14 +47,17 @@ module fec_rx_unit
   logic         valid_a;
   logic         half_a;
   logic         dropped_a;
+  logic         overrun_a;
   logic         row_valid_b;
   logic         dropped_b;
+  logic         overrun_b;
 
   logic in_block;
   logic hunting;
 
-  assign control_busy = rx_valid | port_valid | valid_a | dropped_a | row_valid_b | dropped_b
-                      | load_valid | block_dropped | (~lane_enable & (in_block | ~hunting));
+  assign control_busy = rx_valid | port_valid | valid_a | dropped_a | overrun_a | row_valid_b | dropped_b
+                      | overrun_b | load_valid | block_dropped | block_overrun
+                      | (~lane_enable & (in_block | ~hunting));
 
   fec_clock_gate u_port_gate (
     .clk       (clk),
@@ -106,7 +111,11 @@ module fec_rx_unit
   logic       first_block;
   logic [5:0] beat_count;
   logic [2:0] fill_slot;
+  logic [2:0] fill_slot_next;
+  logic       slot_busy;     // the fill slot still holds a block that has not been sent
   logic       beat_seen;
+  logic       start_seen;
+  logic       overrun_drop;
   logic       block_start;
   logic       beat_accept;
   logic       framing_error;
@@ -117,8 +126,10 @@ module fec_rx_unit
   logic       beat_half;
 
   assign beat_seen = port_valid & lane_enable;
-  assign block_start = beat_seen & port_sob;
-  assign beat_accept = block_start | (beat_seen & in_block);
+  assign start_seen = beat_seen & port_sob;
+  assign overrun_drop = start_seen & slot_busy;
+  assign block_start = start_seen & ~slot_busy;
+  assign beat_accept = block_start | (beat_seen & in_block & ~port_sob);
   assign framing_error = beat_seen & (port_sob ? in_block : ~in_block & ~hunting);
   assign drop = framing_error | (~lane_enable & in_block);
 
@@ -126,6 +137,7 @@ module fec_rx_unit
   assign beat_last = beat_accept & (beat_index == 6'd63);
   assign beat_row = beat_index[5:1];
   assign beat_half = beat_index[0];
+  assign fill_slot_next = beat_last ? fill_slot + 3'd1 : fill_slot;
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
@@ -134,6 +146,7 @@ module fec_rx_unit
       first_block <= 1'b1;
       beat_count <= '0;
       fill_slot <= '0;
+      slot_busy <= 1'b0;
     end else begin
       if (beat_accept)
         beat_count <= beat_index + 6'd1;
@@ -141,16 +154,17 @@ module fec_rx_unit
       if (block_start)
         first_block <= hunting | in_block;
 
-      if (beat_last)
-        fill_slot <= fill_slot + 3'd1;
+      fill_slot <= fill_slot_next;
+      slot_busy <= slot_held[fill_slot_next];
 
-      if (!lane_enable)
+      if (!lane_enable || overrun_drop)
         in_block <= 1'b0;
       else if (beat_accept)
         in_block <= ~beat_last;
 
       // A stray beat without rx_sob after a complete block starts the hunt for the next one.
-      if (!lane_enable || (framing_error && !port_sob))
+      // So does a block dropped for its busy slot, and the next block then starts a stream.
+      if (!lane_enable || (framing_error && !port_sob) || overrun_drop)
         hunting <= 1'b1;
       else if (block_start)
         hunting <= 1'b0;
@@ -193,9 +207,11 @@ module fec_rx_unit
     if (reset) begin
       valid_a <= 1'b0;
       dropped_a <= 1'b0;
+      overrun_a <= 1'b0;
     end else begin
       valid_a <= beat_accept;
       dropped_a <= drop;
+      overrun_a <= overrun_drop;
     end
   end
 
@@ -232,9 +248,11 @@ module fec_rx_unit
     if (reset) begin
       row_valid_b <= 1'b0;
       dropped_b <= 1'b0;
+      overrun_b <= 1'b0;
     end else begin
       row_valid_b <= valid_a & half_a;
       dropped_b <= dropped_a;
+      overrun_b <= overrun_a;
     end
   end
 
@@ -295,10 +313,12 @@ module fec_rx_unit
       load_valid <= 1'b0;
       block_done <= 1'b0;
       block_dropped <= 1'b0;
+      block_overrun <= 1'b0;
     end else begin
       load_valid <= row_valid_b;
       block_done <= row_valid_b & last_b;
       block_dropped <= dropped_b;
+      block_overrun <= overrun_b;
     end
   end
 

@@ -22,6 +22,7 @@ module fec_sweep_control #(
   output logic [DECODERS-1:0][1:0]      step_relative,
   output logic [DECODERS-1:0]           step_last,
 
+  output logic [7:0]                    slot_held,
   output logic [7:0]                    slot_readable,
   output logic [7:0]                    slot_draining,
   output logic [7:0]                    purge_mask,
@@ -30,8 +31,7 @@ module fec_sweep_control #(
   output logic [2:0]                    drain_slot,
   output logic                          drain_first,
 
-  output logic                          stall,
-  output logic                          overrun
+  output logic                          stall
 );
 
   localparam logic [6:0] LAST_STEP = (DECODERS == 2) ? 7'd63 : 7'd127;
@@ -45,7 +45,7 @@ module fec_sweep_control #(
   logic step_due;
   logic drain_second_valid;
 
-  assign gate_enable = reset | block_done | block_sent | step_due | drain_valid | drain_second_valid | overrun;
+  assign gate_enable = reset | block_done | block_sent | step_due | drain_valid | drain_second_valid;
 
   fec_clock_gate u_clock_gate (
     .clk       (clk),
@@ -89,6 +89,8 @@ module fec_sweep_control #(
     end
   end
 
+  assign slot_held = slot_valid;
+
   // SWEEP POINTER
 
   logic signed [3:0] backlog;  // arrived blocks not yet taken by a sweep start
@@ -99,7 +101,7 @@ module fec_sweep_control #(
 
   always_comb begin
     backlog_next = backlog;
-    if (block_done && backlog != 4'sd7)
+    if (block_done)
       backlog_next = backlog_next + 4'sd1;
     if (first_issue)
       backlog_next = backlog_next - BACKLOG_STRIDE;
@@ -252,7 +254,6 @@ module fec_sweep_control #(
       sweep_slot <= '0;
       step <= '0;
       step_due <= 1'b0;
-      overrun <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
       slot_first <= slot_first_next;
@@ -262,7 +263,6 @@ module fec_sweep_control #(
       sweep_slot <= sweep_slot_next;
       step <= step_next;
       step_due <= step_next != '0 || backlog_next > 4'sd0;
-      overrun <= block_done && slot_kept[block_slot + 3'd1];
     end
 
 endmodule

@@ -41,9 +41,9 @@ reason = "register fields use ahb_hwdata[3:0] only, and htrans[1] alone tells an
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage", "u_reset_sync.reset_held"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+reason = "rst_n is asserted asynchronously at all three stages of the reset synchronizer and released through them"
 
 [[crossing]]
 scheme = "synchroniser"

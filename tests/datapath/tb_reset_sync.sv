@@ -55,10 +55,10 @@ module tb_reset_sync;
     end
     check(edges == 3, $sformatf("reset released on edge %0d after rst_n", edges));
 
-    // Assertion reaches the output on the next edge, before any synchronizer delay.
+    // Assertion reaches the output at once, with no clock edge.
     #2 rst_n = 1'b0;
     #1;
-    check(reset == 1'b0, "output stage still low until its edge");
+    check(reset == 1'b1, "reset as soon as rst_n falls");
     @(posedge clk);
     #1;
     check(reset == 1'b1, "reset on the first edge after rst_n falls");

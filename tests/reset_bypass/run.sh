@@ -2,8 +2,8 @@
 # Usage: tests/reset_bypass/run.sh [TEST_MODE]
 # Proves with Yosys's SAT solver that, with test_mode at 1, the core reset of
 # fec_reset_sync is the inverse of rst_n whatever its three flops hold (their states
-# start free in a one-step proof; async2sync first gives the two
-# asynchronously cleared stages a model). This is the proof behind the shift-mode
+# start free in a one-step proof; async2sync first gives the three
+# asynchronously cleared or set stages a model). This is the proof behind the shift-mode
 # exception in constraints/shift.sdc, which drops the removal check from rst_n to the
 # synchronizer's stages. Given TEST_MODE 0, the proof must fail: the check's bad input.
 set -u
