@@ -141,7 +141,8 @@ report-timing:
 # two hours on 12 threads. The checks after the flow all run, even when one fails.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-run check-final check-final-scan check-reset-bypass check-power check-views check-clock-cells
+.PHONY: signoff signoff-run check-final check-final-scan check-final-xcheck check-final-power-up check-reset-bypass \
+	check-power check-views check-clock-cells
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -152,8 +153,8 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory vt-eco
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-reset-bypass check-power \
-		check-views check-clock-cells
+	$(MAKE) --no-print-directory -k signoff-run check-final check-final-scan check-xcheck check-final-xcheck \
+		check-final-power-up check-reset-bypass check-power check-views check-clock-cells
 
 # The run's figures go to runs/signoff.csv, and its record check compares them there.
 signoff-run:
@@ -164,6 +165,13 @@ check-final:
 
 check-final-scan:
 	tests/scan/run.sh $(FINAL_ODB) $(RESULTS)/scan_chains.txt
+
+# The four-state check and the power-up check on the final netlist, with the cell and macro models.
+check-final-xcheck:
+	tests/xcheck/run.sh --netlist $(FINAL_ODB)
+
+check-final-power-up:
+	tests/power_up/run.sh --netlist $(RESULTS)/6_final.v
 
 check-reset-bypass:
 	tests/reset_bypass/run.sh
@@ -193,7 +201,7 @@ check-clock-cells:
 PLACED_STAGE ?= 3_3_place_gp
 PLACED_ODB := $(RESULTS)/$(PLACED_STAGE).odb
 
-.PHONY: check-floorplan check-scan check-xcheck early
+.PHONY: check-floorplan check-scan check-xcheck check-xcheck-placed early
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk
@@ -204,15 +212,19 @@ check-scan:
 check-xcheck:
 	tests/xcheck/run.sh
 
+check-xcheck-placed:
+	tests/xcheck/run.sh --netlist $(PLACED_ODB)
+
 early:
 	test -f $(PLACED_ODB)
 	signoff run signoff/fec_decoder.toml -j $(NUM_CORES) --early $(PLACED_ODB) --out build/signoff/early
 
 # TESTS
-# The test command of the project: model, unit tests, testbench with both decoder counts, four-state check,
-# the sign-off function groups, the flow through global placement and the early sign-off run.
-CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck reset_bypass clock_cells signoff_function \
-	global_place check_floorplan early
+# The test command of the project: model, unit tests, testbench with both decoder counts, four-state check on the RTL, power-up check,
+# the sign-off function groups, the flow through global placement, the four-state check on its netlist and the
+# early sign-off run.
+CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck power_up reset_bypass clock_cells \
+	signoff_function global_place check_floorplan xcheck_placed early
 
 .PHONY: ci
 

@@ -50,7 +50,8 @@
       "+test=fabric_reset",
       "+test=idle",
       "+test=registers",
-      "+test=directed"
+      "+test=directed",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -122,7 +122,9 @@ Resets
 The reset behaviour is specified in the Greenbrier-FEC interface document,
 section Resets. For the chip it means:
 
-* ``rst_n`` may be asserted at any time without a clock. The core leaves reset
+* ``rst_n`` may be asserted at any time without a clock. The core reset takes
+  effect on the first rising edge of ``clk``, so a clock that starts while
+  ``rst_n`` is low starts in reset. The core leaves reset
   on the third rising edge of ``clk`` after ``rst_n`` rises, and ``rx`` beats
   in the first three cycles after that are ignored. The aligner must start the
   first block with ``rx_sob`` after them.
@@ -135,6 +137,8 @@ section Resets. For the chip it means:
 * The two resets have no required order, and either may be asserted alone.
   During a core reset, AHB accesses to core registers end with an ERROR
   response. A fabric reset leaves traffic running.
+* Core registers answer only while ``clk`` runs. With ``clk`` stopped, an
+  access to one holds the bus until ``clk`` runs.
 * ``test_mode`` must be 0 in function. In shift mode it routes ``rst_n``
   straight to the core reset.
 

@@ -14,7 +14,8 @@ port                   dir    clock   function
 ``rx_data[127:0]``     in     clk     coded beat, first symbol in [127:120]
 ``rx_valid``           in     clk     beat valid, at most 7 of any 8 cycles
 ``rx_sob``             in     clk     first beat of a block
-``tx_data[127:0]``     out    clk     payload beat
+``tx_data[127:0]``     out    clk     payload beat, first symbol in
+                                      [127:120]
 ``tx_valid``           out    clk     payload beat valid
 ``tx_sob``             out    clk     first payload beat of a block
 ``tx_err``             out    clk     beat carries a symbol of an
@@ -55,14 +56,18 @@ address  name                  access  domain  function
                                                store depth, [31:16] 0x5253
 0x004    ``CONTROL``           RW      fabric  [0] enable (reset 1),
                                                [1] counter clear (write 1,
-                                               reads 0)
+                                               reads 0), clears the counters
+                                               and ``PEAKS``
 0x008    ``IRQ_STATUS``        W1C     fabric  [0] uncorrected row, [1]
                                                correction dropped for lack of
                                                store space, [2] framing
-                                               error, [3] slot overrun
+                                               error, or a partial block
+                                               dropped because ``enable`` was
+                                               cleared, [3] slot overrun
 0x00C    ``IRQ_MASK``          RW      fabric  same bits, reset 0
 0x010    ``BLOCKS_IN``         RO      core    blocks accepted
-0x014    ``BLOCKS_DROPPED``    RO      core    partial blocks dropped
+0x014    ``BLOCKS_DROPPED``    RO      core    partial blocks and blocks
+                                               dropped for a slot overrun
 0x018    ``BLOCKS_OUT``        RO      core    blocks sent on ``tx``
 0x01C    ``CORRECTIONS``       RO      core    symbol corrections applied
 0x020    ``DROPPED``           RO      core    corrections dropped for lack
@@ -70,12 +75,20 @@ address  name                  access  domain  function
 0x024    ``UNCORRECTED``       RO      core    rows marked uncorrected
 0x028    ``STALLS``            RO      core    cycles in which a step was
                                                due and stalled
-0x02C    ``PEAKS``             RO      core    [7:0] peak store occupancy,
+0x02C    ``PEAKS``             RO      core    [7:0] peak update-store
+                                               occupancy (valid entries and
+                                               reservations, fuller store),
                                                [15:8] peak load-queue
                                                occupancy
 =======  ====================  ======  ======  ================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_MASK`` is set.
+
+A slot overrun (``IRQ_STATUS[3]``) drops a block whose first beat arrives
+while its slot still holds a block that has not been sent, counts it in
+``BLOCKS_DROPPED``, and makes the next block the first of a new stream. It
+can happen only above the error budget, when the sweeps fall behind the
+input.
 Counters are 32 bits. In releases 1.0 and 1.0.1 they wrap. In releases 1.1
 and 1.2 they saturate at 0xFFFF_FFFF, by an ECO on the routed layout in 1.1
 and in the RTL from 1.2. An increment of 2 or 3 that would cross 0xFFFF_FFFF
@@ -84,7 +97,9 @@ increment in the same cycle. ``PEAKS`` is the same in all releases.
 
 Core registers are read through a request and acknowledge handshake between
 the domains, so a read of a core register inserts wait states. The value
-returned is a snapshot taken in the core domain during the access.
+returned is a snapshot taken in the core domain during the access. A read
+that meets a core reset ends with ERROR or returns the value from before the
+reset.
 
 Requests that meet
 ------------------
@@ -117,16 +132,22 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer on ``clk``. The core leaves reset on the third rising edge of
-``clk`` after ``rst_n`` rises, and ``rx`` beats in the first three cycles
-after the release are ignored. A core reset alone:
+synchronizer on ``clk``. The core reset takes effect on the first rising edge
+of ``clk`` after ``rst_n`` falls, or on the second when ``rst_n`` falls within
+the reset tree's delay of the first. The core leaves reset on the third rising
+edge of ``clk`` after ``rst_n`` rises, and ``rx`` beats in the first three
+cycles after the release are ignored. A core reset alone:
 
 * empties the window, the queues, the update stores and the pending updates,
 * clears the core counters,
 * drops ``rx`` beats until the first ``rx_sob`` after the release, which
   starts block 0 of a new stream,
 * completes AHB accesses to core registers with an ERROR response while the
-  core is in reset, and leaves the fabric registers as they are.
+  core is in reset and for up to ten ``hclk`` cycles after it leaves reset,
+  and leaves the fabric registers as they are.
+
+Core registers answer only while ``clk`` runs. With ``clk`` stopped, an
+access to one holds the bus until ``clk`` runs.
 
 ``hresetn`` is released synchronously to ``hclk`` and is used directly as a
 synchronous reset. A fabric reset alone returns the fabric registers to their

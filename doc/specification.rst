@@ -51,11 +51,16 @@ Streams and block numbering
 * On a framing error the partial block is dropped and counted. A beat that
   carries ``rx_sob`` starts the next block, which is the first block of a new
   stream. Beats without ``rx_sob`` are then ignored until one arrives.
+* After a core reset, and after ``enable`` is set, beats before the first
+  ``rx_sob`` are ignored and are no framing error.
+* A block whose first beat arrives while its slot still holds a block that
+  has not been sent is dropped and counted, as a slot overrun. Its beats are
+  ignored, and the next block is the first block of a new stream.
 * Accepted blocks are numbered 0, 1, 2 and so on from reset. A dropped partial
   block gets no number, so the next block takes its number and its slot.
 * Block b lives in slot b mod 8.
-* The first block after reset, after a framing error or after the lane was
-  disabled is the first block of a stream. It has no known predecessor, so its
+* The first block after reset, after a framing error, after a slot overrun or
+  after the lane was disabled is the first block of a stream. It has no known predecessor, so its
   row codewords are never decoded and count as uncorrected. Its symbols can
   still be corrected through the next block's codewords.
 
@@ -140,9 +145,10 @@ stage  work
 The state updates of pipeline cycle t, the cycle in which step t issues, take
 effect in this order:
 
-1. Purge. If step t is the first step of sweep n and block n is the first
-   block of a stream, every store entry and every update in the age line that
-   is addressed to block n's slot is removed, and its reservation is released.
+1. Purge. If step t is the first step of sweep n, every store entry and
+   every update in the age line that is addressed to the slot of a first block
+   of a stream among block n (and, with ``DECODERS`` = 1, block n-1) is
+   removed, and its reservation is released.
 2. Merge. The updates of step t-12 merge into the store: XOR into the entry of
    their codeword, or into a new entry. Their reservations are released. An
    update of step k is therefore seen by reads of step k+11 and later, and by
@@ -181,7 +187,8 @@ Decisions (stage 8), for each correction of the step in order of position:
    stored only if that codeword will be read at step k+11 or later: its block
    is neither the first of a stream nor without data, and it has a visit at or
    after step k+11 in this sweep or a later one. The filling block counts as
-   readable. Otherwise the correction is applied with no update.
+   readable, even when it is known to start a stream. Otherwise the
+   correction is applied with no update.
 4. Reservation. Every update that is to be stored reserves one store entry,
    even if its codeword already has one. Free entries are the store depth less
    the valid entries and the reservations at the end of cycle t-1, less the
@@ -204,8 +211,8 @@ partner is (b+1, (i - 8g) mod 32) at p' = 8g+s; for a diagonal symbol
 
 Uncorrected rows. At the last visit of codeword (b, i), row i of block b is
 marked uncorrected if its decode failed, if a correction of one of the row's
-own 32 symbols was dropped for lack of store space, or if block b is the first
-of a stream. Drops in the diagonal part alone do not mark the row. The mark
+own 32 symbols was dropped for lack of store space at that visit, or if block
+b is the first of a stream. Drops in the diagonal part alone do not mark the row. The mark
 sets ``tx_err`` on every output beat that carries a data symbol of that row,
 and it counts once in the uncorrected-codeword counter.
 
@@ -242,7 +249,9 @@ payload of a block is 56 x 128 = 7168 bits, which gives 110.3 Gb/s on ``tx``
 in steady state, or 110.24 Gb/s at a period of 889 ps. A sweep of 64 steps
 therefore has 9 spare cycles a block period at the fastest input, and a sweep
 of 128 steps (``DECODERS`` = 1) has 18 in two block periods. Those cycles
-absorb stalls.
+absorb stalls. Above the budget the stalls can take more than the spare
+cycles, so the sweeps fall behind the input, and a block that finds its slot
+still held is dropped as a slot overrun.
 
 =====================  =========================================  ============
 resource               accesses per block period                  budget
@@ -296,8 +305,8 @@ DECODERS  cells   flops   clock gates  cell and macro      store depth
 1         45,563  9,143   67           9,709               32
 ========  ======  ======  ===========  ==================  ===========
 
-The flops are those that become scan flops, so the two clear flops of the
-reset synchronizer are not counted. The area takes the ten macros at their
+The flops are those that become scan flops, so the asynchronous flops of
+the reset synchronizer are not counted. The area takes the ten macros at their
 Liberty area (3,302 um2).
 
 ``DECODERS`` = 1 lies 4,437 cells from the target and ``DECODERS`` = 2 lies
@@ -369,14 +378,15 @@ Every timing exception has a reason:
   through a two-flop synchronizer (``fec_sync_bit``) or is a held value that a
   synchronized handshake qualifies, so only the wire to the first stage
   matters, and the two clocks have no fixed phase.
-* ``rst_n`` reaches only the clear pins of the reset synchronizer in func mode.
+* ``rst_n`` reaches only the clear and set pins of the reset synchronizer in
+  func mode.
   It has no input delay, a maximum delay of 889 ps without clock latency and
   no hold check, because its assertion is asynchronous. In shift mode
   ``test_mode`` routes it straight to the core reset, so it is timed there as
   a clocked input.
 
-Core flops reset synchronously, and only the two synchronizer flops have an
-asynchronous clear. Clock gates in front of flops that reset therefore open
+Core flops reset synchronously, and only the three synchronizer flops are
+cleared or set asynchronously. Clock gates in front of flops that reset therefore open
 while the synchronized core reset is asserted (see Test and power).
 
 Timing budget
@@ -507,7 +517,8 @@ The die area (19,375 um2) is the goal for ``die_area_um2``. A later RTL change
 needs a reason from a timing or power report, a review finding or a failing
 test, and a run record.
 
-One change has been made after freeze, for release 1.2:
+Three changes have been made after freeze, one for release 1.2 and two for
+release 1.3:
 
 * Saturating core counters (``rtl/fec_counters.sv``). Since release 1.1 the
   interface requires the counters to stop at 0xFFFF_FFFF. The saturation cases
@@ -517,6 +528,19 @@ One change has been made after freeze, for release 1.2:
   set. A counter clear still clears it and wins over an increment in the same
   cycle. Release 1.1 shipped the same change as a functional ECO on the routed
   layout, and release 1.2 takes it in the RTL.
+* Slot overrun drop (``rtl/fec_rx_unit.sv``, ``rtl/fec_sweep_control.sv``,
+  ``rtl/fec_counters.sv``). Above the error budget the input wrote a block
+  over a slot whose block had not been sent, and blocks left with wrong data
+  and ``tx_err`` low. The bench's ``overrun`` run fails on release 1.2's RTL
+  with 475 such beats in 17 blocks with one decoder and 520 in 26 blocks with
+  two. The input unit now drops a block that finds its slot held (Streams and
+  block numbering), and the run passes.
+* Core reset at once from ``rst_n`` (``rtl/fec_reset_sync.sv``). The
+  synchronizer's third stage was a plain flop, so with a clock that started
+  while ``rst_n`` was low the first edge was a functional cycle from the
+  power-up state and could set ``IRQ_STATUS`` bits. ``tests/power_up/run.sh``
+  fails 5 of 16 power-ups on release 1.2's RTL. ``rst_n`` now sets the third
+  stage asynchronously, and all 16 pass.
 
 Slice regions
 ~~~~~~~~~~~~~
@@ -592,7 +616,8 @@ Scan
 ~~~~
 
 Every plain flop becomes an SDFHx1 of the same drive after the floorplan. The
-two clear flops of the reset synchronizer have no scan twin and stay plain.
+three flops of the reset synchronizer, which ``rst_n`` clears or sets
+asynchronously, have no scan twin and stay plain.
 DFFHQx4 is kept out of synthesis, because it has no scan twin either.
 
 * There are 16 chains. Chains 0 to 14 run on ``clk`` (``scan_in[14:0]``,
@@ -607,10 +632,10 @@ DFFHQx4 is kept out of synthesis, because it has no scan twin either.
 * Shift mode holds ``scan_en`` and ``test_mode`` at 1, with both clocks at
   10 ns from the tester.
 
-The stitching was tried on a placement of the ``DECODERS`` = 2 RTL: 11,295
-flops in 15 chains of 747 or 748 on ``clk`` and one of 76 on ``hclk``. The
-scan shift simulation (``tests/scan/run.sh``) passed 48 checks of 48 on it. It
-has not yet been run for ``DECODERS`` = 1.
+The scan shift simulation (``tests/scan/run.sh``) runs in CI on the global
+placement and in ``make signoff`` on the final database of the
+``DECODERS`` = 1 design, over all 16 chains. It passed 48 checks of 48 on the
+final database of build R1 (run record "Release 1.2: the run of record").
 
 Clock gating
 ~~~~~~~~~~~~
@@ -645,4 +670,8 @@ block is idle when ``rx_valid`` has been low for more than a block period, no
 step issues and the packer has sent its last beat. Blocks stay in the window
 while the input is idle, so the gated units hold their state.
 
-The idle power has not been measured. No power analysis has been run yet.
+``make check-power`` measures it on the final database with the extracted
+parasitics. In build R1 (run record "Release 1.2: the run of record") the
+standard cells drew 1.24 mW idle against 22.52 mW under the workload, 5.48%,
+at the typical corner. The figures are estimates, since the macros have
+typical views only.

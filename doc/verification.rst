@@ -7,7 +7,18 @@ reference model writes into ``tests/cases/`` (``python3 -m model.generate``),
 and compares every ``tx`` beat, ``tx_sob`` and ``tx_err`` bit-exactly, then the
 counters over AHB. The design value ``DECODERS`` = 1 is the default of the
 top. ``tests/bench/run_d2.sh`` builds a copy of the top with two decoders and
-runs the same ten runs against the two-decoder vectors.
+runs the same eleven runs against the two-decoder vectors.
+
+Which blocks the ``overrun`` run drops depends on cycle timing, which the model
+does not simulate, so that run has no expected ``tx``. The testbench matches
+every output block to the input block it came from (more than half of its 896
+data symbols equal), and requires blocks in order and none twice, every beat
+with ``tx_err`` low equal to its block's clean payload, the block after each
+drop sent with ``tx_err`` high, ``BLOCKS_IN`` plus ``BLOCKS_DROPPED`` equal to
+the blocks sent, and ``IRQ_STATUS[3]`` set. ``tests/bench/run.sh`` then
+replays the run's trace in the model with the same drops
+(``python3 -m model.replay``), which must give every ``tx`` beat and counter
+bit-exactly.
 
 Runs
 ----
@@ -31,6 +42,10 @@ registers       every register, ERROR responses, W1C, mask and ``irq``,
                 counter clear, lane disable
 directed        partner_stale, consumed_update, dropped_block,
                 tx_err_cases, row_marks, stream_start
+overrun         7 of 8 input cycles with blocks back to back, and a burst
+                of blocks with two errors in every codeword (3.1% of
+                symbols) that makes the sweeps fall behind and the slots
+                overrun, then clean blocks, an idle gap and 12 more
 ==============  ==========================================================
 
 Own tests
@@ -54,7 +69,13 @@ test                            what it checks
                                 clear at all ones and a clear meeting an
                                 increment
 ``tests/xcheck/run.sh``         four-state Icarus run, no control output unknown
-                                after reset with the lane idle
+                                after reset with the lane idle, on the RTL in CI
+                                and on the final netlist with the cell and macro
+                                models in ``make signoff``
+``tests/power_up/run.sh``       16 power-ups from random flop states with
+                                ``clk`` started after the fabric reset and the
+                                ``IRQ_MASK`` write, ``rst_n`` low: ``IRQ_STATUS``
+                                must read 0 and ``irq`` stay low
 ``tests/reset_bypass/run.sh``   SAT proof in Yosys that with ``test_mode`` at 1
                                 the core reset is the inverse of ``rst_n`` for
                                 every state of the reset synchronizer, the
@@ -122,8 +143,8 @@ specification that makes them change an output:
   co-simulation of six seeds of 200,000 cycles against a mutated copy found
   no difference.
 * 97 and 104, the clearing of a row flag at block end. Every block that drains
-  had all 32 row flags written at its last visits, so a stale flag is read only
-  after a slot overrun, which the specification's input rate never produces.
+  had all 32 row flags written at its last visits, so a stale flag is never
+  read. A slot overrun drops the new block and leaves the held one to drain.
 * 101, the ready flag of syndrome load queue 0 stuck at 1. With one decoder
   neither load queue ever holds more than one load. A load is queued two
   cycles after a beat with an odd index, and the beat after an odd one is

@@ -8,6 +8,8 @@ from model import braid, fec, gf, rs, traffic
 
 COMMAND = "python3 -m model.generate (from the repository root) rebuilds every case exactly"
 PADDING = 6
+OVERRUN_IDLE = 2000
+OVERRUN_TAIL = 12
 
 Plan = traffic.BlockPlan
 
@@ -33,6 +35,15 @@ def tx_lines(model):
 
 def counter_lines(model):
     return ["%08x" % (value & 0xFFFFFFFF) for value in model.counters.values()]
+
+
+def payload_lines(sent):
+    lines = []
+    for block in sent:
+        symbols = traffic.data_of(block)
+        for beat in range(braid.BEATS_OUT):
+            lines.append("%032x" % int.from_bytes(bytes(symbols[16 * beat:16 * beat + 16]), "big"))
+    return lines
 
 
 # ERROR PLACEMENT
@@ -359,6 +370,34 @@ def case_reset():
                      "tx before the reset must be a prefix of tx_a"}
 
 
+def row_errors(block, rng):
+    # One error in group 0 of every row. Codeword (b, i) holds the row error of (b, i) and the
+    # diagonal error of (b - 1, i), so it has two when both blocks carry errors.
+    return {(block, row, rng.randrange(8)): rng.randrange(1, 256) for row in range(braid.ROWS)}
+
+
+def overrun_shape(seed, clean, burst, after):
+    rng = random.Random(seed)
+    plans = [Plan() for _ in range(clean + burst + after + OVERRUN_TAIL)]
+    for block in range(clean, clean + burst):
+        place(plans, row_errors(block, rng))
+    beats, sent, errors = traffic.stream(plans, seed)
+    return {"beats": beats, "sent": sent, "errors": errors, "burst": (clean, clean + burst - 1),
+            "idle": (braid.BEATS_IN * (clean + burst + after), OVERRUN_IDLE)}
+
+
+def case_overrun():
+    return {"shapes": {1: overrun_shape(113, 4, 31, 16), 2: overrun_shape(114, 40, 19, 60)},
+            "seed": "113 (DECODERS = 1), 114 (DECODERS = 2)", "ser": 0.0,
+            "notes": "one error in group 0 of every row of the burst blocks, so every codeword of a burst block "
+                     "after the first has two; with DECODERS = 1 blocks 0 to 3 are clean, 4 to 34 burst and "
+                     "35 to 50 clean, with DECODERS = 2 blocks 0 to 39 are clean, 40 to 58 burst and 59 to 118 "
+                     "clean; then %d idle cycles and %d clean blocks. Which blocks the design drops depends on "
+                     "its timing, so the case gives each sent block's data payload (payload*.hex, 56 lines a "
+                     "block) and the first beat after the idle cycles with their count (idle*.hex), and no "
+                     "expected tx" % (OVERRUN_IDLE, OVERRUN_TAIL)}
+
+
 CASES = {
     "workload": case_workload,
     "clean": case_clean,
@@ -371,6 +410,7 @@ CASES = {
     "tx_err_cases": case_tx_err_cases,
     "row_marks": case_row_marks,
     "stream_start": case_stream_start,
+    "overrun": case_overrun,
 }
 
 
@@ -403,13 +443,44 @@ def summary(models, beats):
     return lines
 
 
+# Without drops every block after the first leaves clean, so a beat with tx_err low and other data
+# than its payload is a fault of the design.
+def shape_summary(name, decoders, shape):
+    model = fec.run(shape["beats"], decoders=decoders)
+    for index in range(1, model.counters.blocks_out):
+        beats = model.tx[braid.BEATS_OUT * index:braid.BEATS_OUT * (index + 1)]
+        symbols = b"".join(data.to_bytes(16, "big") for _, data in beats)
+        if symbols != bytes(traffic.data_of(shape["sent"][index])) or any(flags & 2 for flags, _ in beats):
+            raise AssertionError("case %s: block %d does not leave clean without drops" % (name, index))
+    return [
+        "rx beats = %d" % len(shape["beats"]),
+        "blocks sent = %d" % len(shape["sent"]),
+        "burst blocks = %d to %d" % shape["burst"],
+        "symbol errors = %d" % shape["errors"],
+        "idle cycles = %d before beat %d" % (shape["idle"][1], shape["idle"][0]),
+        "without drops: blocks out = %d, corrections = %d, dropped for store space = %d, uncorrected rows = %d"
+        % (model.counters.blocks_out, model.counters.corrections, model.counters.dropped,
+           model.counters.uncorrected),
+    ]
+
+
 def build(name, directory):
     case = CASES[name]()
     os.makedirs(directory, exist_ok=True)
     meta = ["generated = " + COMMAND, "case = " + name, "seed = %s" % case["seed"], "ser = %s" % case["ser"],
             "store depth = %d (DECODERS = 2), %d (DECODERS = 1)" % (fec.STORE_DEPTH[2], fec.STORE_DEPTH[1])]
 
-    if "parts" in case:
+    if "shapes" in case:
+        blocks = 0
+        for decoders, shape in case["shapes"].items():
+            suffix = "_d1" if decoders == 1 else ""
+            beats = shape["beats"]
+            write_lines(os.path.join(directory, "rx%s.hex" % suffix), rx_lines(beats))
+            write_lines(os.path.join(directory, "payload%s.hex" % suffix), payload_lines(shape["sent"]))
+            write_lines(os.path.join(directory, "idle%s.hex" % suffix), ["%x" % value for value in shape["idle"]])
+            meta += ["DECODERS = %d: %s" % (decoders, line) for line in shape_summary(name, decoders, shape)]
+            blocks += len(shape["sent"])
+    elif "parts" in case:
         blocks = 0
         for part, beats in case["parts"].items():
             models = run_both(beats)

@@ -259,8 +259,9 @@ def main():
              if re.match(r"(SDFH|DFF|ASYNC_DFF)", master)}
     scan = [name for name, master in flops.items() if master.startswith("SDFH")]
     plain = sorted(name for name, master in flops.items() if not master.startswith("SDFH"))
+    # only the reset synchronizer's three asynchronous stages stay plain
     allowed = all(name.startswith("u_reset_sync.") and "ASR" in flops[name] for name in plain)
-    check(len(plain) == 2 and allowed and len(scan) > 0,
+    check(len(plain) == 3 and allowed and len(scan) > 0,
           f"scan: {len(scan)} scan flops, {len(plain)} plain ({', '.join(plain[:4])})")
 
     # THRESHOLD MIX

@@ -18,12 +18,14 @@ STEPS = {
     "registers": ["make", "-C", "tests/registers"],
     "decoders_2": ["bash", "tests/bench/run_d2.sh"],
     "xcheck": ["bash", "tests/xcheck/run.sh"],
+    "power_up": ["bash", "tests/power_up/run.sh"],
     "reset_bypass": ["bash", "tests/reset_bypass/run.sh"],
     "clock_cells": ["bash", "tests/clock_cells/run.sh"],
     "signoff_function": ["signoff", "run", "signoff/fec_decoder.toml", "--only", "lock,design,bench,coverage,mutants",
                          "-j", "8", "--out", "build/signoff/function"],
     "global_place": ["make", "global-place"],
     "check_floorplan": ["make", "check-floorplan"],
+    "xcheck_placed": ["make", "check-xcheck-placed"],
     "early": ["make", "early"],
 }
 

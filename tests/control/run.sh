@@ -70,9 +70,9 @@ for unit in "${units[@]}"; do
         run_bench "sweep_d${decoders}_streams" "$bench" +seed=3 +blocks=200 +first_percent=40 +idle_percent=20
         run_bench "sweep_d${decoders}_tight" "$bench" +seed=4 +blocks=200 +gap_minimum=66 +gap_maximum=68 \
           +stall_percent=2 +idle_percent=0
-        # Blocks from 3 on are never sent, so the input starts writing a live slot once block 10 is done.
-        run_bench "sweep_d${decoders}_overrun" "$bench" +seed=5 +blocks=30 +never_send_from=3 \
-          +expect_overrun_block=10
+        # Nothing is sent, so slot_held fills with blocks 0 to 7 and the input drops every later block.
+        run_bench "sweep_d${decoders}_window_full" "$bench" +seed=5 +blocks=30 +unsent_from=0 \
+          +expect_dropped_from=8
       done
       ;;
     packer)

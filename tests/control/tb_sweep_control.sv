@@ -17,8 +17,8 @@ module tb_sweep_control;
   int first_percent = 8;
   int send_minimum = 56;
   int send_maximum = 70;
-  int never_send_from = -1;
-  int expect_overrun_block = -1;
+  int unsent_from = -1;
+  int expect_dropped_from = -1;
 
   // DUT
 
@@ -38,6 +38,7 @@ module tb_sweep_control;
   logic [DECODERS-1:0][4:0]      step_row;
   logic [DECODERS-1:0][1:0]      step_relative;
   logic [DECODERS-1:0]           step_last;
+  logic [7:0]                    slot_held;
   logic [7:0]                    slot_readable;
   logic [7:0]                    slot_draining;
   logic [7:0]                    purge_mask;
@@ -45,7 +46,6 @@ module tb_sweep_control;
   logic [2:0]                    drain_slot;
   logic                          drain_first;
   logic                          stall;
-  logic                          overrun;
 
   fec_sweep_control #(
     .DECODERS (DECODERS)
@@ -67,14 +67,14 @@ module tb_sweep_control;
     .step_row          (step_row),
     .step_relative     (step_relative),
     .step_last         (step_last),
+    .slot_held         (slot_held),
     .slot_readable     (slot_readable),
     .slot_draining     (slot_draining),
     .purge_mask        (purge_mask),
     .drain_valid       (drain_valid),
     .drain_slot        (drain_slot),
     .drain_first       (drain_first),
-    .stall             (stall),
-    .overrun           (overrun)
+    .stall             (stall)
   );
 
   always #1 clk = ~clk;
@@ -94,9 +94,8 @@ module tb_sweep_control;
   int  drain_due_cycle [$];
   int  send_queue [$];
   int  send_timer = 0;
-  bit  overrun_expected = 0;
-  int  overrun_block = -1;
-  int  overrun_seen = 0;
+  int  dropped = 0;
+  int  first_dropped = -1;
   logic [7:0] readable_held = '0;
   logic [7:0] draining_held = '0;
   longint cycle = 0;
@@ -137,19 +136,18 @@ module tb_sweep_control;
     bit ready;
     bit due;
     bit first_issue;
+    logic [7:0] held;
     ready = load_ready && (&correction_ready);
     due = step != 0 || arrived > sweep;
     first_issue = due && ready && step == 0;
 
-    if (overrun_block < 0 || expect_overrun_block >= 0) begin
-      check(step_issue == (due && ready), $sformatf("step_issue %0b, due %0b ready %0b", step_issue, due, ready));
-      check(stall == (due && !ready), "stall");
-    end
+    check(step_issue == (due && ready), $sformatf("step_issue %0b, due %0b ready %0b", step_issue, due, ready));
+    check(stall == (due && !ready), "stall");
     if (stall)
       stall_cycles++;
 
     // step packet
-    if (step_issue && overrun_block < 0) begin
+    if (step_issue) begin
       check(step_first == (step == 0), "step_first");
       for (int d = 0; d < DECODERS; d++) begin
         int block;
@@ -176,7 +174,7 @@ module tb_sweep_control;
     end
 
     // window status and purge at the first step
-    if (first_issue && overrun_block < 0) begin
+    if (first_issue) begin
       logic [7:0] readable;
       logic [7:0] draining;
       logic [7:0] purge;
@@ -205,12 +203,12 @@ module tb_sweep_control;
           drain_expected.push_back(b);
           drain_due_cycle.push_back(int'(cycle) + 1 + (b - (sweep - 4 - STRIDE + 1)));
         end
-    end else if (overrun_block < 0) begin
+    end else begin
       check(slot_readable == readable_held && slot_draining == draining_held, "window status changed between sweeps");
     end
 
     // drain commands
-    if (drain_valid && overrun_block < 0) begin
+    if (drain_valid) begin
       if (drain_expected.size() == 0) begin
         check(0, "unexpected drain");
       end else begin
@@ -223,20 +221,15 @@ module tb_sweep_control;
         check(cycle == due_cycle, $sformatf("drain of block %0d in cycle %0d, expected %0d", block, cycle, due_cycle));
         send_queue.push_back(block);
       end
-    end else if (drain_due_cycle.size() != 0 && overrun_block < 0) begin
+    end else if (drain_due_cycle.size() != 0) begin
       check(drain_due_cycle[0] > cycle, "drain missing");
     end
 
-    // overrun
-    check(overrun == overrun_expected, $sformatf("overrun %0b, expected %0b", overrun, overrun_expected));
-    if (overrun) begin
-      overrun_seen++;
-      if (overrun_block < 0)
-        overrun_block = arrived - 1;
-    end
-    overrun_expected = 0;
-    if (block_done)
-      overrun_expected = arrived - 7 >= 0 && arrived - 7 >= sent + int'(block_sent);
+    // held slots
+    held = '0;
+    for (int b = sent; b < arrived; b++)
+      held[slot_of(b)] = 1'b1;
+    check(slot_held == held, $sformatf("slot_held %08b, expected %08b", slot_held, held));
 
     // reference update
     if (block_sent)
@@ -258,9 +251,19 @@ module tb_sweep_control;
   end
 
   // STIMULUS
+  // The rx unit takes a block or drops it by slot_held in the cycle of its first beat. At 7 beats
+  // in 8 cycles that is 76 cycles before its block_done.
+
+  localparam int DECISION_LEAD = 76;
 
   initial begin
-    int gap;
+    int done_cycle [$];
+    int taken_slot [$];
+    bit taken_first [$];
+    int due;
+    int started;
+    int finished;
+    int accepted;
     bit stream_start;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("blocks=%d", blocks));
@@ -269,37 +272,75 @@ module tb_sweep_control;
     void'($value$plusargs("idle_percent=%d", idle_percent));
     void'($value$plusargs("stall_percent=%d", stall_percent));
     void'($value$plusargs("first_percent=%d", first_percent));
-    void'($value$plusargs("never_send_from=%d", never_send_from));
-    void'($value$plusargs("expect_overrun_block=%d", expect_overrun_block));
+    void'($value$plusargs("unsent_from=%d", unsent_from));
+    void'($value$plusargs("expect_dropped_from=%d", expect_dropped_from));
     void'($urandom(seed));
+
+    // block_done cycles, counted from the end of reset
+    due = -1;
+    for (int b = 0; b < blocks; b++) begin
+      int gap;
+      gap = $urandom_range(gap_maximum, gap_minimum);
+      if ($urandom_range(99) < idle_percent)
+        gap += $urandom_range(600, 100);
+      due += gap;
+      done_cycle.push_back(due);
+    end
 
     repeat (4) @(negedge clk);
     reset = 1'b0;
 
     stream_start = 1;
-    for (int b = 0; b < blocks; b++) begin
-      gap = $urandom_range(gap_maximum, gap_minimum);
-      if ($urandom_range(99) < idle_percent)
-        gap += $urandom_range(600, 100);
-      repeat (gap - 1) @(negedge clk);
-      block_done = 1'b1;
-      block_first = stream_start || ($urandom_range(99) < first_percent);
-      block_slot = 3'(b % 8);
-      stream_start = 0;
-      @(negedge clk);
+    started = 0;
+    finished = 0;
+    accepted = 0;
+    for (int k = 0; finished < blocks; k++) begin
       block_done = 1'b0;
       block_first = 1'b0;
+
+      // first beat
+      while (started < blocks && done_cycle[started] - DECISION_LEAD <= k) begin
+        if (slot_held[slot_of(accepted)]) begin
+          dropped++;
+          if (first_dropped < 0)
+            first_dropped = started;
+          stream_start = 1;
+          taken_slot.push_back(-1);
+          taken_first.push_back(0);
+        end else begin
+          taken_slot.push_back(slot_of(accepted));
+          accepted++;
+          taken_first.push_back(stream_start || ($urandom_range(99) < first_percent));
+          stream_start = 0;
+        end
+        started++;
+      end
+
+      // block_done
+      if (k == done_cycle[finished]) begin
+        if (taken_slot[finished] >= 0) begin
+          block_done = 1'b1;
+          block_first = taken_first[finished];
+          block_slot = 3'(taken_slot[finished]);
+        end
+        finished++;
+      end
+      @(negedge clk);
     end
+    block_done = 1'b0;
+    block_first = 1'b0;
     repeat (400) @(negedge clk);
 
-    if (expect_overrun_block >= 0)
-      check(overrun_block == expect_overrun_block,
-            $sformatf("first overrun after block %0d, expected %0d", overrun_block, expect_overrun_block));
-    else
-      check(overrun_seen == 0, "overrun in a run without one");
-    if (expect_overrun_block < 0)
-      check(drain_expected.size() == 0, "drains left over");
-    $display("steps %0d, stall cycles %0d, sweeps %0d, blocks sent %0d", steps_issued, stall_cycles, sweep, sent);
+    if (expect_dropped_from >= 0) begin
+      check(first_dropped == expect_dropped_from,
+            $sformatf("first block dropped %0d, expected %0d", first_dropped, expect_dropped_from));
+      check(dropped == blocks - expect_dropped_from, $sformatf("%0d blocks dropped of %0d", dropped, blocks));
+    end else begin
+      check(dropped == 0, $sformatf("%0d blocks dropped in a run that sends them all", dropped));
+    end
+    check(drain_expected.size() == 0, "drains left over");
+    $display("steps %0d, stall cycles %0d, sweeps %0d, blocks sent %0d, blocks dropped %0d",
+             steps_issued, stall_cycles, sweep, sent, dropped);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "sweep control checks failed");
@@ -325,7 +366,7 @@ module tb_sweep_control;
         send_timer = $urandom_range(send_maximum, send_minimum);
       send_timer--;
       if (send_timer == 0) begin
-        if (never_send_from < 0 || send_queue[0] < never_send_from) begin
+        if (unsent_from < 0 || send_queue[0] < unsent_from) begin
           void'(send_queue.pop_front());
           block_sent <= 1'b1;
         end else begin

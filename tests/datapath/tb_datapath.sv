@@ -19,6 +19,7 @@ module tb_datapath;
   logic [31:0]  load_word;
   logic         block_done;
   logic         block_dropped;
+  logic         block_overrun;
   logic         block_first;
   logic [2:0]   block_slot;
   logic         read_valid;
@@ -48,6 +49,7 @@ module tb_datapath;
     .rx_valid        (rx_valid),
     .rx_sob          (rx_sob),
     .lane_enable     (lane_enable),
+    .slot_held       ('0),
     .write_valid     (write_valid),
     .write_bank_mask (write_bank_mask),
     .write_address   (write_address),
@@ -58,6 +60,7 @@ module tb_datapath;
     .load_word       (load_word),
     .block_done      (block_done),
     .block_dropped   (block_dropped),
+    .block_overrun   (block_overrun),
     .block_first     (block_first),
     .block_slot      (block_slot)
   );

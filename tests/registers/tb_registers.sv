@@ -79,7 +79,7 @@ module tb_registers;
   logic [DECODERS-1:0][1:0] dropped_count   = '0;
   logic [DECODERS-1:0]      uncorrected     = '0;
   logic                     stall           = 1'b0;
-  logic                     overrun         = 1'b0;
+  logic                     block_overrun   = 1'b0;
   logic [DECODERS-1:0][7:0] store_occupancy = '0;
   logic [7:0]               load_occupancy  = '0;
 
@@ -140,7 +140,7 @@ module tb_registers;
     .dropped_count     (dropped_count),
     .uncorrected       (uncorrected),
     .stall             (stall),
-    .overrun           (overrun),
+    .block_overrun     (block_overrun),
     .store_occupancy   (store_occupancy),
     .load_occupancy    (load_occupancy),
     .fabric_enable     (fabric_enable),
@@ -182,7 +182,7 @@ module tb_registers;
     block_sent    = traffic && random_next() % 8 == 0;
     stall         = stall_always || (traffic && random_next() % 4 == 0);
     block_dropped = (event_traffic && random_next() % 32 == 0) || event_pulse[2];
-    overrun       = (event_traffic && random_next() % 64 == 0) || event_pulse[3];
+    block_overrun = (event_traffic && random_next() % 64 == 0) || event_pulse[3];
 
     for (int d = 0; d < DECODERS; d++) begin
       applied_count[d]   = traffic ? 2'(random_next() % 3) : 2'd0;
@@ -258,7 +258,7 @@ module tb_registers;
 
     if (!reset) begin
       model_increment[0] = 3'(block_done);
-      model_increment[1] = 3'(block_dropped);
+      model_increment[1] = 3'(block_dropped) + 3'(block_overrun);
       model_increment[2] = 3'(block_sent);
       model_increment[6] = 3'(stall);
       for (int d = 0; d < DECODERS; d++) begin
@@ -507,8 +507,8 @@ module tb_registers;
   // and into the reference. Called at a falling edge of clk with no traffic,
   // so the rising edge applies the amount once and reloads a zero increment
   // from the ports.
-  // BLOCKS_IN, BLOCKS_DROPPED, BLOCKS_OUT and STALLS take at most 1 a cycle
-  // from their ports, so every counter gets its increments this way.
+  // BLOCKS_IN, BLOCKS_OUT and STALLS take at most 1 a cycle and BLOCKS_DROPPED at
+  // most 2 from their ports, so every counter gets its increments this way.
   task automatic deposit_increment(input int index, input logic [2:0] amount);
     u_counters.increment[index] = amount;
     model_increment[index]      = amount;

@@ -71,9 +71,12 @@ module xcheck_tb;
   int   fabric_unknown = 0;
   int   data_unknown = 0;
   int   data_nonzero = 0;
+  int   tx_beats = 0;
 
   always @(negedge clk)
     if (watching) begin
+      if (tx_valid === 1'b1)
+        tx_beats++;
       if (unknown({tx_valid, tx_sob, tx_err})) begin
         if (core_unknown < 3) $display("%t: tx_valid %b tx_sob %b tx_err %b", $realtime, tx_valid, tx_sob, tx_err);
         core_unknown++;
@@ -116,6 +119,39 @@ module xcheck_tb;
     data_nonzero = 0;
   endtask
 
+`ifdef NETLIST
+  // CELL MODELS
+  // Cells of the netlist's kinds beside the design, on a clock of their own: a plain flop,
+  // a scan flop whose enable is unknown between equal inputs, and a flop behind a clock
+  // gate whose enable turns unknown while its input differs from its state.
+  logic probe_clk = 1'b0;
+  logic probe_data = 1'b1;
+  logic probe_select = 1'bx;
+  logic probe_enable = 1'b1;
+  wire  plain_qn, scan_qn, gated_clk, gated_qn;
+
+  DFFHQNx1_ASAP7_75t_L u_plain_probe (.CLK(probe_clk), .D(1'b1), .QN(plain_qn));
+  SDFHx1_ASAP7_75t_L u_scan_probe (.CLK(probe_clk), .D(1'b1), .SI(1'b1), .SE(probe_select), .QN(scan_qn));
+  ICGx1_ASAP7_75t_R u_gate_probe (.CLK(probe_clk), .ENA(probe_enable), .SE(1'b0), .GCLK(gated_clk));
+  DFFHQNx1_ASAP7_75t_L u_gated_probe (.CLK(gated_clk), .D(probe_data), .QN(gated_qn));
+
+  initial begin
+    #0.1;
+    check("cell models: flops start unknown", plain_qn !== 1'bx || scan_qn !== 1'bx || gated_qn !== 1'bx);
+    check("netlist: tx_valid, tx_sob, tx_err unknown before the first clock edge", !unknown({tx_valid, tx_sob, tx_err}));
+    #0.1 probe_clk = 1'b1;
+    #0.1;
+    check("cell models: flop takes its input", plain_qn !== 1'b0 || gated_qn !== 1'b0);
+    check("cell models: scan flop with unknown enable and equal inputs known", scan_qn !== 1'b0);
+    probe_clk = 1'b0;
+    probe_data = 1'b0;
+    probe_enable = 1'bx;
+    #0.1 probe_clk = 1'b1;
+    #0.1;
+    check("cell models: unknown clock edge makes a differing flop unknown", gated_qn !== 1'bx);
+  end
+`endif
+
   logic [131:0] beats [0:767];
   logic [31:0]  blocks_in;
   int           waits;
@@ -135,8 +171,16 @@ module xcheck_tb;
     repeat (300) @(negedge clk);
     close_phase("idle after reset");
 
-    // ONE BLOCK
-    for (int beat = 0; beat < 64; beat++) begin
+    // TRAFFIC
+    // All twelve blocks of the case at the input rate, one idle cycle in eight, so that
+    // blocks leave as well; a single block never does.
+    for (int beat = 0; beat < 768; beat++) begin
+      if (beat % 7 == 0) begin
+        @(negedge clk);
+        rx_valid = 1'b0;
+        rx_sob = 1'b0;
+        rx_data = '0;
+      end
       @(negedge clk);
       rx_valid = 1'b1;
       rx_sob = beats[beat][128];
@@ -168,7 +212,9 @@ module xcheck_tb;
     check("BLOCKS_IN read data known", unknown(blocks_in) || unknown(ahb_hresp));
     $display("BLOCKS_IN = %h after %0d wait states", blocks_in, waits);
     repeat (100) @(negedge clk);
-    close_phase("one block of traffic");
+    check("traffic: blocks leave", tx_beats == 0);
+    $display("%0d beats out", tx_beats);
+    close_phase("traffic");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -1,0 +1,2 @@
+read_db $::env(XCHECK_DATABASE)
+write_verilog $::env(XCHECK_NETLIST)
