@@ -220,10 +220,10 @@ early:
 	signoff run signoff/fec_decoder.toml -j $(NUM_CORES) --early $(PLACED_ODB) --out build/signoff/early
 
 # TESTS
-# The test command of the project: model, unit tests, testbench with both decoder counts, four-state check on the RTL, power-up check,
-# the sign-off function groups, the flow through global placement, the four-state check on its netlist and the
-# early sign-off run.
-CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 xcheck power_up reset_bypass clock_cells \
+# The test command of the project: model, unit tests, testbench with both decoder counts, overrun testbench,
+# four-state check on the RTL, power-up check, the sign-off function groups, the flow through global placement,
+# the four-state check on its netlist and the early sign-off run.
+CI_STEPS := model decode_math decoder_unit datapath control registers decoders_2 overrun xcheck power_up reset_bypass clock_cells \
 	signoff_function global_place check_floorplan xcheck_placed early
 
 .PHONY: ci

@@ -50,8 +50,7 @@
       "+test=fabric_reset",
       "+test=idle",
       "+test=registers",
-      "+test=directed",
-      "+test=overrun"
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,18 +7,24 @@ reference model writes into ``tests/cases/`` (``python3 -m model.generate``),
 and compares every ``tx`` beat, ``tx_sob`` and ``tx_err`` bit-exactly, then the
 counters over AHB. The design value ``DECODERS`` = 1 is the default of the
 top. ``tests/bench/run_d2.sh`` builds a copy of the top with two decoders and
-runs the same eleven runs against the two-decoder vectors.
+runs the same ten runs against the two-decoder vectors.
 
-Which blocks the ``overrun`` run drops depends on cycle timing, which the model
-does not simulate, so that run has no expected ``tx``. The testbench matches
-every output block to the input block it came from (more than half of its 896
-data symbols equal), and requires blocks in order and none twice, every beat
-with ``tx_err`` low equal to its block's clean payload, the block after each
-drop sent with ``tx_err`` high, ``BLOCKS_IN`` plus ``BLOCKS_DROPPED`` equal to
-the blocks sent, and ``IRQ_STATUS[3]`` set. ``tests/bench/run.sh`` then
-replays the run's trace in the model with the same drops
-(``python3 -m model.replay``), which must give every ``tx`` beat and counter
-bit-exactly.
+Every run of the testbench requires ``IRQ_STATUS[3]`` clear, so a slot
+overrun has its own testbench, ``tests/overrun/``. Which blocks it drops
+depends on cycle timing, which the model does not simulate, so it has no
+expected ``tx``. It matches every output block to the input block it came
+from (more than half of its 896 data symbols equal), and requires blocks in
+order and none twice, every beat with ``tx_err`` low equal to its block's
+clean payload, the block after each drop sent with ``tx_err`` high,
+``BLOCKS_IN`` plus ``BLOCKS_DROPPED`` equal to the blocks sent, and
+``IRQ_STATUS[3]`` set. ``tests/overrun/run.sh`` then replays the run's
+trace in the model with the same drops (``python3 -m model.replay``), which
+must give every ``tx`` beat and counter bit-exactly.
+
+The ``reset`` case's ``tx_a`` holds only the beats that leave before the
+core reset takes effect in the ``core_reset`` run (491 with one decoder,
+535 with two). That count also rests on the drain's cycle timing, and one
+beat more means the reset took effect on a later edge.
 
 Runs
 ----
@@ -42,10 +48,6 @@ registers       every register, ERROR responses, W1C, mask and ``irq``,
                 counter clear, lane disable
 directed        partner_stale, consumed_update, dropped_block,
                 tx_err_cases, row_marks, stream_start
-overrun         7 of 8 input cycles with blocks back to back, and a burst
-                of blocks with two errors in every codeword (3.1% of
-                symbols) that makes the sweeps fall behind and the slots
-                overrun, then clean blocks, an idle gap and 12 more
 ==============  ==========================================================
 
 Own tests
@@ -72,6 +74,12 @@ test                            what it checks
                                 after reset with the lane idle, on the RTL in CI
                                 and on the final netlist with the cell and macro
                                 models in ``make signoff``
+``tests/overrun/run.sh``        7 of 8 input cycles with blocks back to back and
+                                a burst of blocks with two errors in every
+                                codeword (3.1% of symbols), which makes the
+                                sweeps fall behind and the slots overrun, then
+                                clean blocks, an idle gap and 12 more, with both
+                                ``DECODERS`` values and the model's replay
 ``tests/power_up/run.sh``       16 power-ups from random flop states with
                                 ``clk`` started after the fabric reset and the
                                 ``IRQ_MASK`` write, ``rst_n`` low: ``IRQ_STATUS``
@@ -106,8 +114,16 @@ The saturation cases of ``tests/registers/`` fail on the wrapping RTL in 42
 checks on every Verilator seed and in Icarus, each a counter that reads a
 wrapped value where 0xFFFF_FFFF is expected. On the RTL with saturating
 counters ``make lint sim icarus`` in ``tests/registers/`` is clean and passes
-6,798, 6,812 and 6,800 checks on seeds 1 to 3 and 6,783 in Icarus, and
-``tests/xcheck/run.sh`` passes 10 of 10.
+6,798, 6,812 and 6,800 checks on seeds 1 to 3 and 6,783 in Icarus.
+
+The overrun testbench fails on release 1.2's RTL with 475 beats with
+``tx_err`` low and wrong data in 17 blocks (one decoder) and 520 in 26
+blocks (two). The power-up check fails 5 of 16 power-ups with release 1.2's
+reset synchronizer, and the ``core_reset`` run fails with it on a tx beat
+after the reset. ``tests/xcheck/run.sh --netlist`` fails on a placed netlist
+in which one packer register's reset input was tied high with sed (2 of 16
+checks, ``tx_sob`` unknown from the first block out). On the RTL of release
+1.3 the four-state check passes 11 of 11, and on a netlist 16 of 16.
 
 Mutants
 -------

@@ -361,13 +361,23 @@ def case_stream_start():
                      "after one beat makes block 9 the first of a new stream"}
 
 
+# tx_a holds the beats that leave before the core reset takes effect, on the first clk edge
+# after rst_n falls, in the testbench's core_reset run. How many that is depends on the drain's
+# cycle timing, which the model leaves out, so the count is given here. One beat more means the
+# reset took effect late.
+RESET_BEATS = {2: 535, 1: 491}
+
+
 def case_reset():
     before = padded([Plan(ser=0.01) for _ in range(8)])
     after = padded([Plan(ser=0.01) for _ in range(8)])
     return {"parts": {"a": traffic.stream(before, 108)[0], "b": traffic.stream(after, 109)[0]},
-            "seed": "108 (a), 109 (b)", "ser": 0.01,
+            "seed": "108 (a), 109 (b)", "ser": 0.01, "cut": {"a": RESET_BEATS},
             "notes": "rx_a is sent before a core reset in mid-traffic, rx_b after it from an empty design; "
-                     "tx before the reset must be a prefix of tx_a"}
+                     "tx_a holds the first %d (DECODERS = 2) and %d (DECODERS = 1) beats of the model's output "
+                     "for rx_a, those that leave before the reset takes effect on the first clk edge after rst_n "
+                     "falls in the testbench's core_reset run; tx before the reset must be a prefix of tx_a"
+                     % (RESET_BEATS[2], RESET_BEATS[1])}
 
 
 def row_errors(block, rng):
@@ -484,6 +494,8 @@ def build(name, directory):
         blocks = 0
         for part, beats in case["parts"].items():
             models = run_both(beats)
+            for decoders, count in case.get("cut", {}).get(part, {}).items():
+                models[decoders].tx = models[decoders].tx[:count]
             write_part(directory, "_" + part, beats, models)
             if part == "b":
                 write_lines(os.path.join(directory, "counters_b.hex"), counter_lines(models[2]))

@@ -17,6 +17,7 @@ STEPS = {
     "control": ["bash", "tests/control/run.sh"],
     "registers": ["make", "-C", "tests/registers"],
     "decoders_2": ["bash", "tests/bench/run_d2.sh"],
+    "overrun": ["bash", "tests/overrun/run.sh"],
     "xcheck": ["bash", "tests/xcheck/run.sh"],
     "power_up": ["bash", "tests/power_up/run.sh"],
     "reset_bypass": ["bash", "tests/reset_bypass/run.sh"],

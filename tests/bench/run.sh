@@ -15,7 +15,6 @@ runs=(
   "+test=idle"
   "+test=registers"
   "+test=directed"
-  "+test=overrun"
 )
 if [ $# -gt 0 ]; then
   runs=()
@@ -24,13 +23,6 @@ if [ $# -gt 0 ]; then
   done
 fi
 
-tests=${#runs[@]}
-for plusargs in "${runs[@]}"; do
-  if [ "$plusargs" = "+test=overrun" ]; then
-    tests=$((tests + 1))
-  fi
-done
-
 build=build/bench
 extra=""
 if [ "$decoders" != 1 ]; then
@@ -38,7 +30,7 @@ if [ "$decoders" != 1 ]; then
   extra="+decoders=$decoders"
 fi
 mkdir -p "$build/logs"
-rm -f "$build"/logs/*.log "$build"/logs/*.trace "$build/summary.txt"
+rm -f "$build"/logs/*.log "$build/summary.txt"
 
 # packages first, then the other units
 sources=(rtl/*_pkg.sv)
@@ -54,7 +46,7 @@ if [ "$decoders" != 1 ]; then
   sed -E "s/(parameter +(int +)?DECODERS *= *)1/\1$decoders/" rtl/fec_decoder.sv > "$build/fec_decoder.sv"
   if cmp -s rtl/fec_decoder.sv "$build/fec_decoder.sv"; then
     echo "cannot set DECODERS in rtl/fec_decoder.sv"
-    echo "0 passed, $tests failed (build)"
+    echo "0 passed, ${#runs[@]} failed (build)"
     exit 1
   fi
   for index in "${!sources[@]}"; do
@@ -70,7 +62,7 @@ verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timesca
   "${sources[@]}" > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -m 20 -E "%Error" "$build/build.log"
-  echo "0 passed, $tests failed (build)"
+  echo "0 passed, ${#runs[@]} failed (build)"
   exit 1
 fi
 
@@ -82,7 +74,7 @@ run_one() {
   local start
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$BUILD/obj_dir/fec_decoder_tb" $plusargs $EXTRA +period_ns=0.889 +trace="$BUILD/logs/$name.trace" > "$log" 2>&1
+  "$BUILD/obj_dir/fec_decoder_tb" $plusargs $EXTRA +period_ns=0.889 > "$log" 2>&1
   local status=$?
   local seconds
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
@@ -103,23 +95,6 @@ export BUILD="$build"
 export EXTRA="$extra"
 
 printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -I {} bash -c 'run_one "$@"' _ {} > "$build/summary.txt"
-
-# The overrun test's drops depend on the design's timing, so the model replays its trace with them.
-for plusargs in "${runs[@]}"; do
-  if [ "$plusargs" = "+test=overrun" ]; then
-    log="$build/logs/replay=overrun.log"
-    start=$(date +%s.%N)
-    python3 -m model.replay "$build/logs/test=overrun.trace" > "$log" 2>&1
-    status=$?
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "REPLAY PASS" ]; then
-      printf "PASS %-24s %6.1f s\n" "replay=overrun" "$seconds" >> "$build/summary.txt"
-    else
-      printf "FAIL %-24s %6.1f s  %s\n" "replay=overrun" "$seconds" \
-        "$(grep -m 1 -E 'REPLAY FAIL|Error' "$log" || tail -n 1 "$log")" >> "$build/summary.txt"
-    fi
-  fi
-done
 cat "$build/summary.txt"
 passed=$(grep -c '^PASS' "$build/summary.txt")
 failed=$(grep -c '^FAIL' "$build/summary.txt")
