@@ -9,15 +9,14 @@ and power the block. The behaviour at the ports and registers is in the
 Greenbrier-FEC interface document, and the derivations are in the
 Greenbrier-FEC specification.
 
-The outline is fixed at RTL freeze. Release 1.2, whose core counters
-saturate in the RTL, is built from the RTL with its own flow; it keeps the
-outline, pins and their edges, macros and their places and the slice
-regions of releases 1.0.1 and 1.1. Release 1.2 is signed off: its run of
-record is build R1 of run 23 (run record "Release 1.2: the run of record"),
-commit 0d09454, tag ``v1.2``. Its figures come from build R1 unless another
-run is named; build Y of run 22, the same flow and RTL, gave the same
-figures and the same final DEF. They rest on the kit's typical-only SRAM
-views, so they are estimates.
+The outline is fixed at RTL freeze. Release 1.3 drops a block whose slot
+is still in use and asserts the core reset as soon as ``rst_n`` falls. It is
+built from the RTL with release 1.2's flow and keeps the outline, pins and
+their edges, macros and their places and the slice regions of the earlier
+releases. Its build is B1 (run record "Release 1.3: slot overrun drop and
+core reset from rst_n"), from commit 4b04cd0, and its figures come from B1
+unless another run is named. They rest on the kit's typical-only SRAM views,
+so they are estimates.
 
 Outline and pins
 ----------------
@@ -74,23 +73,22 @@ ports                            clock  input (ps)      output (ps)     driver  
 * Port delays are taken from the mean clock arrival at the block's own
   registers, not from the clock pin. The chip's clock tree must therefore
   balance the aligner and deframer registers to the block's insertion delay,
-  which the Liberty views give. On build R1 of release 1.2 (runs/23), with
-  its extracted parasitics, that mean was:
+  which the Liberty views give. On build B1 (runs/24), with its extracted
+  parasitics, that mean was:
 
   =====  ===================  ===================  ===============================
   clock  SS, all registers    FF, all registers    port registers from the mean
   =====  ===================  ===================  ===============================
-  clk    331.3 ps             194.3 ps             -21.6 to +10.2 ps (SS),
-                                                   -13.9 to +6.9 ps (FF)
-  hclk   145.7 ps             83.4 ps              -2.7 to +3.5 ps (SS),
-                                                   -0.8 to +1.2 ps (FF)
+  clk    330.2 ps             192.8 ps             -28.1 to +21.6 ps (SS),
+                                                   -16.5 to +12.3 ps (FF)
+  hclk   145.8 ps             83.5 ps              -2.4 to +2.6 ps (SS),
+                                                   -0.8 to +0.7 ps (FF)
   =====  ===================  ===================  ===============================
 
-  The sign-off read the same ``clk`` means and port registers at most 21.6
-  ps (SS) and 13.9 ps (FF) from them. After the tree the ``clk`` port
-  registers lay -19.4 to +9.6 ps from the mean at SS, after global route
-  -18.6 to +6.6 ps (the flow's own reports, runs/23), and no clock cell
-  changes after the tree (``make check-clock-cells``).
+  Sign-off read the same ``clk`` means (330.2 and 192.8 ps). After the tree
+  the ``clk`` port registers lay -25.1 to +21.7 ps from the mean at SS,
+  after global route -24.7 to +21.2 ps (the flow's own reports, runs/24),
+  and no clock cell changes after the tree (``make check-clock-cells``).
 
   The specification allows a port register 5% of the period from the mean
   (44.45 ps on ``clk``, 125 ps on ``hclk``). These figures come from the
@@ -201,9 +199,9 @@ Power
   per data bank and 2 mW per syndrome macro (a clock pin clocked every cycle
   costs about 3.0 mW at 1.125 GHz, and a syndrome macro has two). These rest
   on the kit's typical-only SRAM views and are estimates.
-* On the workload at TT, sign-off measured 58.30 mW on build R1's final
-  netlist (release 1.1: 58.03 mW, run 20), 37.80 mW of it in the ten
-  macros. The static drop from it was 0.98% on VDD and 1.71% on VSS against
+* On the workload at TT, sign-off measured 58.27 mW on build B1's final
+  netlist (release 1.2: 58.30 mW, runs/23), 37.80 mW of it in the ten
+  macros. The static drop from it was 0.95% on VDD and 1.69% on VSS against
   the 3% limit, with the nine feed points a rail above.
 * The framer's 200G configurations leave two instances idle: ``clk`` and
   ``hclk`` keep running and ``rx_valid`` stays low. ``tests/power/run.sh`` simulates
@@ -211,8 +209,8 @@ Power
   standard cells' power from the cycle when ``rx_valid`` and ``tx_valid`` have
   both been low for a block period, against their power while input and
   output both stream (the ``workload`` test), both at TT with the final
-  parasitics: 1.24 mW idle against 22.52 mW, 5.48% on build R1's database
-  (release 1.1: 5.46%, run 20), against the specification's limit of 15%
+  parasitics: 1.24 mW idle against 22.48 mW, 5.50% on build B1's database
+  (release 1.2: 5.48%, runs/23), against the specification's limit of 15%
   (section Idle power). The macros are left out
   of both figures.
 
@@ -221,7 +219,7 @@ Hand-off views
 
 ``make views`` builds the views from the final database into
 ``build/flow/results/asap7/fec_decoder/base/views``. The LEF and the four
-Liberty models of release 1.2 are committed in ``views/`` (``make
+Liberty models of release 1.3 are committed in ``views/`` (``make
 views-commit``), and sign-off's ``rebuilt`` check compares each build's with
 them; the GDS, netlist, chain file, SPEF and SDC views are built, not
 committed.

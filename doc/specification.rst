@@ -531,16 +531,17 @@ release 1.3:
 * Slot overrun drop (``rtl/fec_rx_unit.sv``, ``rtl/fec_sweep_control.sv``,
   ``rtl/fec_counters.sv``). Above the error budget the input wrote a block
   over a slot whose block had not been sent, and blocks left with wrong data
-  and ``tx_err`` low. The bench's ``overrun`` run fails on release 1.2's RTL
-  with 475 such beats in 17 blocks with one decoder and 520 in 26 blocks with
-  two. The input unit now drops a block that finds its slot held (Streams and
-  block numbering), and the run passes.
+  and ``tx_err`` low. The overrun testbench (``tests/overrun/run.sh``) fails
+  on release 1.2's RTL with 475 such beats in 17 blocks with one decoder and
+  520 in 26 blocks with two. The input unit now drops a block that finds its
+  slot held (Streams and block numbering), and the test passes (run record
+  "Release 1.3: slot overrun drop and core reset from rst_n").
 * Core reset at once from ``rst_n`` (``rtl/fec_reset_sync.sv``). The
   synchronizer's third stage was a plain flop, so with a clock that started
   while ``rst_n`` was low the first edge was a functional cycle from the
   power-up state and could set ``IRQ_STATUS`` bits. ``tests/power_up/run.sh``
   fails 5 of 16 power-ups on release 1.2's RTL. ``rst_n`` now sets the third
-  stage asynchronously, and all 16 pass.
+  stage asynchronously, and all 16 pass (same run record).
 
 Slice regions
 ~~~~~~~~~~~~~
@@ -635,7 +636,8 @@ DFFHQx4 is kept out of synthesis, because it has no scan twin either.
 The scan shift simulation (``tests/scan/run.sh``) runs in CI on the global
 placement and in ``make signoff`` on the final database of the
 ``DECODERS`` = 1 design, over all 16 chains. It passed 48 checks of 48 on the
-final database of build R1 (run record "Release 1.2: the run of record").
+final database of build B1 (run record "Release 1.3: slot overrun drop and
+core reset from rst_n").
 
 Clock gating
 ~~~~~~~~~~~~
@@ -671,7 +673,7 @@ step issues and the packer has sent its last beat. Blocks stay in the window
 while the input is idle, so the gated units hold their state.
 
 ``make check-power`` measures it on the final database with the extracted
-parasitics. In build R1 (run record "Release 1.2: the run of record") the
-standard cells drew 1.24 mW idle against 22.52 mW under the workload, 5.48%,
-at the typical corner. The figures are estimates, since the macros have
+parasitics. In build B1 (run record "Release 1.3: slot overrun drop and core
+reset from rst_n") the standard cells drew 1.24 mW idle against 22.48 mW
+under the workload, 5.50%, at the typical corner. The figures are estimates, since the macros have
 typical views only.

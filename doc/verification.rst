@@ -128,18 +128,17 @@ checks, ``tx_sob`` unknown from the first block out). On the RTL of release
 Mutants
 -------
 
-The function run of release 1.2 on the RTL with saturating counters
-(``signoff run signoff/fec_decoder.toml --only design,bench,coverage,mutants
--j 4``) passed design, bench, coverage and mutants. It caught 26 of 30 mutants
-over all modules and 16 of 20 in control logic (bars 85% and 70%), as on the
-patched RTL of release 1.1 (run record 20). The check after the queues' ready
-flags were registered caught 26 and 17, and the difference is survivor 92
-below. Mutant 94, an increment bit of the ``UNCORRECTED`` counter stuck at 1,
-was set aside by the check as a change seen only in scan mode and redrawn.
-The same run covered 98.4% of lines (886 of 900) and 97.8% of branches (311
-of 318). The bench never saturates a counter, so the saturation branch of
-``rtl/fec_counters.sv`` is among the uncovered points, and
-``tests/registers/`` covers it.
+The sign-off run on build B1 of release 1.3 (run record "Release 1.3: slot
+overrun drop and core reset from rst_n") caught 26 of 30 mutants over all
+modules and 16 of 20 in control logic (bars 85% and 70%), as in release 1.2.
+Its first run caught 25 of 30: mutant 16, ``reset_held`` without its
+asynchronous set, survived until the ``reset`` case's ``tx_a`` was cut at
+the core reset. Mutant 94, an increment bit of the
+``UNCORRECTED`` counter stuck at 1, was set aside by the check as a change
+seen only in scan mode and redrawn. The same run covered 98.5% of lines (896
+of 910) and 97.8% of branches (313 of 320). The bench never saturates a
+counter, so the saturation branch of ``rtl/fec_counters.sv`` is among the
+uncovered points, and ``tests/registers/`` covers it.
 
 The survivors that a test could reach in earlier checks got the directed cases
 ``row_marks`` and ``stream_start``. Eight survivors remain, numbered as in the

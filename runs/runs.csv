@@ -52,3 +52,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 22_release_1_2 build X (02f999d),final (sign-off; 69 router violations left after 8 passes),20.52,0,0.37,0,65,11104
 22_release_1_2 build Y (980b3a1),final (sign-off),18.52,0,1.00,0,0,11106
 23_release_1_2_run_of_record build R1 (0d09454),final (sign-off and --release: SIGNOFF PASS),18.52,0,1.00,0,0,11106
+24_release_1_3 build B1 (4b04cd0; sign-off from 47e5c6b),final (sign-off and --release: SIGNOFF PASS),18.33,0,1.76,0,0,11099

@@ -1,19 +1,19 @@
 name,figure,value
 fec_decoder,bench_cycles,6128
 fec_decoder,bench_payload_gbps,110.24
-fec_decoder,cell_area_um2,7655.04
+fec_decoder,cell_area_um2,7648.49
 fec_decoder,core_area_um2,18773.2
 fec_decoder,die_area_um2,19375.1
-fec_decoder,excepted_endpoints,320
+fec_decoder,excepted_endpoints,323
 fec_decoder,exceptions,11
-fec_decoder,hold_slack_ns,0.000996
+fec_decoder,hold_slack_ns,0.001759
 fec_decoder,max_delays_ns,0.889
 fec_decoder,period_ns,0.889
-fec_decoder,power_mw,58.2952
-fec_decoder,setup_slack_ns,0.018522
-fec_decoder,synth_cells,46523
-fec_decoder,timed_endpoints,38529
-fec_decoder,wire_length_um,347875
+fec_decoder,power_mw,58.2686
+fec_decoder,setup_slack_ns,0.018328
+fec_decoder,synth_cells,46587
+fec_decoder,timed_endpoints,38549
+fec_decoder,wire_length_um,335139
 fec_decoder_eco,bench_cycles,6128
 fec_decoder_eco,bench_payload_gbps,110.24
 fec_decoder_eco,cell_area_um2,7579.7
