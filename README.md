@@ -15,7 +15,7 @@ Tcl and Python hooks.
 
 **Release 1.3 is signed off.** It takes two RTL changes into the layout: a
 block whose slot is still in use is dropped as a slot overrun instead of
-being written over the held block, and ``rst_n`` sets the reset
+being written over the held block, and `rst_n` sets the reset
 synchronizer's third stage, so the core reset takes effect on the first
 `clk` edge after `rst_n` falls. Build B1 was one `make signoff NUM_CORES=12`
 from an empty work area in a fresh clone of commit 4b04cd0. The sign-off run
