@@ -296,11 +296,13 @@ against them is an estimate until then.
 Open items
 ----------
 
-* Hold at the scan input ports is thin: +1.00 ps at SS inside the block,
-  from ``scan_in[11]`` to a packer register's scan input (runs/23, section
-  Why hold is thin). The chip's scan wiring to ``scan_in`` should not be
-  faster than the BUFx2 driver that the constraints assume, or the chip
-  should time these ports flat.
+* Hold at the scan input ports is thin: +1.76 ps at TT, +2.92 ps at SS and
+  +1.77 ps at FF inside the block, the worst from ``scan_in[10]`` to a bank
+  register's scan input (build B1, run record "Release 1.3: slot overrun
+  drop and core reset from rst_n", runs/24, section Timing by stage). The
+  chip's scan wiring to ``scan_in`` should not be faster than the BUFx2
+  driver that the constraints assume, or the chip should time these ports
+  flat.
 * Release 1.1 is signed off (run 20). Its views were built and read back
   (20 of 20) from run 20's ECO database. Release 1.0.1's were built and read
   back from run 18's final database. Neither is committed; both rebuild from

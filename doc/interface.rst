@@ -89,9 +89,10 @@ while its slot still holds a block that has not been sent, counts it in
 ``BLOCKS_DROPPED``, and makes the next block the first of a new stream. It
 can happen only above the error budget, when the sweeps fall behind the
 input.
-Counters are 32 bits. In releases 1.0 and 1.0.1 they wrap. In releases 1.1
-and 1.2 they saturate at 0xFFFF_FFFF, by an ECO on the routed layout in 1.1
-and in the RTL from 1.2. An increment of 2 or 3 that would cross 0xFFFF_FFFF
+
+Counters are 32 bits. In releases 1.0 and 1.0.1 they wrap. From release 1.1
+on they saturate at 0xFFFF_FFFF, by an ECO on the routed layout in 1.1 and
+in the RTL from 1.2. An increment of 2 or 3 that would cross 0xFFFF_FFFF
 also ends there, and a counter clear still clears them and wins over an
 increment in the same cycle. ``PEAKS`` is the same in all releases.
 
